@@ -1,0 +1,86 @@
+{
+  "top": "landfall_mpl",
+  "files": [
+    "rtl/lf_tables_pkg.sv",
+    "rtl/lf_sync.sv",
+    "rtl/lf_reset_sync.sv",
+    "rtl/lf_isolate.sv",
+    "rtl/lf_adc_input.sv",
+    "rtl/lf_rotation_table.sv",
+    "rtl/lf_downconverter.sv",
+    "rtl/lf_channel_filter.sv",
+    "rtl/lf_history.sv",
+    "rtl/lf_ble_branch.sv",
+    "rtl/lf_zigbee_branch.sv",
+    "rtl/lf_arbiter.sv",
+    "rtl/lf_output_stream.sv",
+    "rtl/lf_regfile.sv",
+    "rtl/lf_cfg_port.sv",
+    "rtl/kit/asap7/lf_clock_gate.sv",
+    "rtl/landfall_mpl.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "landfall_tb",
+    "files": [
+      "tb/landfall_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/landfall.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/asap7/config.mk",
+    "sdc": [
+      "constraints/asap7/landfall_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Accurate Rotations Based on Coefficient Scaling",
+      "Comparative Analysis of Alternatives of Rotators in Single Path Delay Feedback FFT architecture"
+    ]
+  }
+}

@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. Each finding below was
+shown with a failing case. The table gives the fix that the plan now carries
+and the test or run that covers it. A cover marked *open* has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - BLE whitens the whole PDU. On channel 37 an ADV_IND of length 37
+       arrives as type 0xD and length 247, so every real frame fails its
+       header check and the commit drops 64 samples after the hit.
+     - high
+     - ``BLE_CHAN`` register and a 7-bit de-whitening register on the sliced
+       header bits, in RTL and model.
+     - Bench runs on channels 37, 38, 39 and a data channel with frames
+       whitened by the model's own transmitter. Model test of the whitening
+       sequence.
+   * - DR-2
+     - One 64-sample coherent sum loses its peak under carrier offset: at
+       50 kHz the preamble peak falls from 640 to 134 and the SFD decodes
+       wrongly.
+     - high
+     - Eight segments of 8 samples, each with its own magnitude, summed.
+       Rotation by one segment keeps the despreading scheme.
+     - Model detection test at 0, 100 and 200 kHz each way. Bench frame at
+       150 kHz.
+   * - DR-3
+     - The loser was stopped at commit and cleared on a failed check, so an
+       802.15.4 preamble under a false BLE hit, or a BLE frame under a failed
+       802.15.4 PHR, was lost.
+     - high
+     - The loser runs until the winner's check is due within
+       ``HISTORY_DEPTH - 8`` samples, then holds state and read position,
+       and resumes from them on a failure. A hit it made is held.
+     - Bench runs ``replay_zb`` and ``replay_ble``. Model tests at depth 48
+       and 64.
+   * - DR-4
+     - An eight-symbol block sum that starts on the second preamble symbol
+       ends after the SFD's first symbol, so the SFD is never seen.
+     - high
+     - A leaky accumulator per phase (``acc - acc/8 + magnitude``), lock
+       tested on every sample, SFD searched from the next symbol boundary.
+     - Bench frame whose first preamble symbol is noise.
+   * - DR-5
+     - From a random start with ``adc_valid`` low, a clock gate that starts
+       shut stays shut through a synchronous reset, so the phase and the hit
+       flop keep random values.
+     - high
+     - A registered local reset is ORed into every gate enable, the reset
+       must last 8 cycles, and each data store has a reset fill count.
+     - Sign-off's gate-level runs from random starts and all ones, the
+       four-state simulation, and the bench's reset run.
+   * - DR-6
+     - In shift mode the small ``cfg_clk`` tree arrives 240 ps (ASAP7) to
+       1 ns (IHP fast) before the ``clk`` tree, so a ``cfg_clk`` flop
+       followed by a ``clk`` flop in a chain misses hold.
+     - high
+     - The ``cfg_clk`` flops form one segment at the head of one chain, then
+       a lockup latch clocked by ``cfg_clk`` into the ``clk`` flops. Every
+       chain ends on a ``clk`` flop.
+     - Sign-off's shift-mode hold at the fast corner on both kits, and the
+       scan shift simulation through every chain (open).
+   * - DR-7
+     - 18 gate levels per stage do not fit 645 ps (ASAP7) or 4.0 ns (IHP) of
+       logic. The BLE popcount's second stage took 6.0 ns and 1,020 ps.
+     - high
+     - About 10 XOR-class levels, or 5 adder levels on IHP, per stage. Trees
+       in three stages, the rotation table registered ahead of the partial
+       products.
+     - Placed timing at the slow corner of both kits within 5% of the period.
+   * - DR-8
+     - The planned stores need 6,042 flops, which on IHP cost 427,500 um2 as
+       scan flops with reset ties, so the planned 1,390 x 870 um core is too
+       small.
+     - high
+     - Outline sized from the area of the first synthesis, each history in
+       half of the north band, ties shared.
+     - The first synthesis's area, and the floorplan check of utilization in
+       CI.
+   * - DR-9
+     - Unit gates at the root took their enables from flops across the die.
+       On IHP the history gate's enable returns about 1.25 mm and meets its
+       edge with 0.06 ns to spare, and idle power rests on it.
+     - medium
+     - The unit gates and their enable registers sit at the clock entry, and
+       each unit's valid copies sit behind its unit gate.
+     - Gating checks in placed and signed-off timing, and the idle and
+       one-listener power measurements (open).
+   * - DR-10
+     - ``hold_ble`` had no detector behind it, so hold could never rise
+       before commit.
+     - medium
+     - A second popcount over the newest 32 bits against the preamble, with
+       its own threshold, holding until the hit or for 128 samples.
+     - Bench run ``hold_ble``.
+   * - DR-11
+     - The pin order inside groups differed from the requirements.
+     - low
+     - The pin table follows the requirements' order in each group, bit 0 at
+       the west end.
+     - The floorplan check in CI, which reads pin order from the placed
+       database.

@@ -1,0 +1,120 @@
+Landfall-MPL interface
+======================
+
+Every pin of the macro is on the south edge. The groups below are listed
+from west to east, and each bus has bit 0 at its west end.
+
+Ports
+-----
+
+=================  =====  ==========  =====================================================
+Port               Dir    Clock       Function
+=================  =====  ==========  =====================================================
+``cfg_clk``        in                 register port clock, 50 MHz
+``cfg_rst_n``      in                 register port reset, active low, asynchronous assertion
+``cfg_req``        in     cfg_clk     request level (four-phase)
+``cfg_ack``        out    cfg_clk     acknowledge level
+``cfg_we``         in     cfg_clk     1 for a write, 0 for a read
+``cfg_addr[7:0]``  in     cfg_clk     register address
+``cfg_wdata[15:0]`` in    cfg_clk     write data
+``cfg_rdata[15:0]`` out   cfg_clk     read data, valid while ``cfg_ack`` is high
+``adc_i[9:0]``     in     clk         ADC in-phase sample
+``adc_q[9:0]``     in     clk         ADC quadrature sample
+``adc_valid``      in     clk         sample strobe, at most one in 8 cycles
+``clk``            in                 core clock, 180 MHz (IHP) or 1.125 GHz (ASAP7)
+``rst_n``          in                 core reset, active low, asynchronous assertion
+``out_data[31:0]`` out    clk         ``{phase[5:0], protocol[1:0], q[11:0], i[11:0]}``
+``out_valid``      out    clk         one cycle per output sample
+``agc_ctrl[3:0]``  out    clk         ``{hold_zigbee, hold_ble, commit_zigbee, commit_ble}``
+``test_mode``      in     clk         0 in functional mode, 1 in test
+``scan_en``        in     clk         scan shift enable
+``scan_in[7:0]``   in     clk         scan chain inputs
+``scan_out[7:0]``  out    clk         scan chain outputs
+=================  =====  ==========  =====================================================
+
+Every output leaves a flip-flop. ``hold_ble`` is high while the BLE
+preamble detector holds (see :doc:`spec`), and ``hold_zigbee`` while the
+802.15.4 branch is locked on a preamble and has not yet found its SFD.
+``commit_ble`` and ``commit_zigbee`` are high while that chain is committed.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``cfg_clk``. The controller drives
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, and
+holds them all until ``cfg_ack`` rises. The block performs the access in the
+core domain and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while
+``cfg_ack`` is high. The controller then drops ``cfg_req``, and the block
+drops ``cfg_ack``. A new request may be raised once ``cfg_ack`` is low. An
+access takes about 4 ``cfg_clk`` cycles and 4 core cycles each way.
+
+While the core is in reset, an access waits without ``cfg_ack`` until the
+core leaves reset, and then completes. While ``cfg_rst_n`` is low the port
+ignores ``cfg_req`` and holds ``cfg_ack`` low. An access that the core has
+already started is completed in the core domain, and its acknowledge is
+discarded. A request that is high when ``cfg_rst_n`` is released starts a
+new access in the first cycle after the release.
+
+Registers
+---------
+
+Registers are 16 bits wide. Bits that the table does not name read 0 and
+ignore writes, as do unused addresses.
+
+=======  ================  ====  ======  =============================================
+Address  Name              Type  Reset   Fields
+=======  ================  ====  ======  =============================================
+0x00     ``ID``            RO    0x4C46  block identifier
+0x01     ``CTRL``          RW    0x0003  [0] ``ble_en``, [1] ``zb_en``, [2] ``stream_en``,
+                                         [3] ``stream_sel``, [4] ``tie_zb``
+0x02     ``STATUS``        RO    0x0000  [0] committed, [1] committed chain (1 for
+                                         802.15.4), [2] check passed, [3] held hit,
+                                         [4] ``hold_ble``, [5] ``hold_zigbee``
+0x03     ``RELEASE``       WO    0x0000  a write with [0] set ends the commit; reads 0
+0x04     ``NCO0_LO``       RW    0x0000  chain 0 increment [15:0]
+0x05     ``NCO0_HI``       RW    0x0000  [7:0] chain 0 increment [23:16]; a write
+                                         takes the whole increment into use
+0x06     ``NCO1_LO``       RW    0x0000  chain 1 increment [15:0]
+0x07     ``NCO1_HI``       RW    0x0000  [7:0] chain 1 increment [23:16], as above
+0x08     ``BLE_AA_LO``     RW    0xBED6  access address [15:0]
+0x09     ``BLE_AA_HI``     RW    0x8E89  access address [31:16]
+0x0A     ``BLE_THRESH``    RW    0x1C88  [7:0] sync threshold (of 160),
+                                         [15:8] preamble threshold (of 32)
+0x0B     ``BLE_CHAN``      RW    0x0025  [5:0] channel index for de-whitening
+0x0C     ``BLE_MAXLEN``    RW    0x0025  [7:0] largest accepted PDU length
+0x0D     ``BLE_TYPEMASK``  RW    0x007F  [15:0] accepted PDU types, one bit each
+0x0E     ``ZB_LOCK``       RW    0x03E8  [13:0] preamble lock threshold
+0x0F     ``ZB_LEN``        RW    0x7F05  [6:0] least and [14:8] largest PHR length
+0x10     ``COMMITS``       RO    0x0000  [7:0] BLE and [15:8] 802.15.4 commits, wrapping
+0x11     ``FAILS``         RO    0x0000  [7:0] BLE and [15:8] 802.15.4 failed checks
+=======  ================  ====  ======  =============================================
+
+When a write meets the running design
+-------------------------------------
+
+=====================  ==========================================================
+Write                  Outcome
+=====================  ==========================================================
+``CTRL`` enable 1 to 0  The chain stops taking samples from the next cycle. If it
+                       is committed, the commit drops with no check.
+``CTRL`` enable 0 to 1  The chain restarts: the phase is 0, the increment is the
+                       registers' value, filter, history and branch start
+                       empty, and it takes samples from the next ADC valid.
+``NCOc_HI``            Takes effect at the chain's next sample, as the
+                       specification gives it.
+``BLE_AA_*``,          Used from the next sample's score. A hit that is already
+``BLE_THRESH``,        in the pipeline stands.
+``ZB_LOCK``
+``BLE_CHAN``           Read when a hit starts de-whitening.
+``BLE_MAXLEN``,        Read when the check is decided.
+``BLE_TYPEMASK``,
+``ZB_LEN``
+``RELEASE``            Ends a commit that stands. With nothing committed it does
+                       nothing. A held hit is then dropped and the loser restarts.
+``CTRL.stream_en``     The stream switches at the next sample. A commit is still
+                       made and signalled on ``agc_ctrl``.
+=====================  ==========================================================
+
+A write and a hit in the same cycle are both taken: the register changes,
+and the hit is judged with the old value. A read of ``STATUS`` or of a
+counter gives the value before any event of the same cycle.

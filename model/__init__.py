@@ -1,0 +1,1 @@
+"""Bit-exact sample-level model of Landfall-MPL."""
