@@ -10,7 +10,14 @@
     "rtl/lf_downconverter.sv",
     "rtl/lf_channel_filter.sv",
     "rtl/lf_history.sv",
+    "rtl/lf_ble_multiplier.sv",
+    "rtl/lf_ble_discriminator.sv",
+    "rtl/lf_ble_correlator.sv",
+    "rtl/lf_ble_header.sv",
     "rtl/lf_ble_branch.sv",
+    "rtl/lf_zigbee_correlator.sv",
+    "rtl/lf_zigbee_accumulator.sv",
+    "rtl/lf_zigbee_despreader.sv",
     "rtl/lf_zigbee_branch.sv",
     "rtl/lf_arbiter.sv",
     "rtl/lf_output_stream.sv",

@@ -49,7 +49,9 @@ drops ``cfg_ack``. A new request may be raised once ``cfg_ack`` is low. An
 access takes about 4 ``cfg_clk`` cycles and 4 core cycles each way.
 
 While the core is in reset, an access waits without ``cfg_ack`` until the
-core leaves reset, and then completes. While ``cfg_rst_n`` is low the port
+core leaves reset, and then completes. An access that the core performed
+just before its reset is acknowledged once, and its ``cfg_ack`` can rise
+while the core is still in reset. It is never performed twice. While ``cfg_rst_n`` is low the port
 ignores ``cfg_req`` and holds ``cfg_ack`` low. An access that the core has
 already started is completed in the core domain, and its acknowledge is
 discarded. A request that is high when ``cfg_rst_n`` is released starts a
@@ -99,7 +101,8 @@ Write                  Outcome
                        is committed, the commit drops with no check.
 ``CTRL`` enable 0 to 1  The chain restarts: the phase is 0, the increment is the
                        registers' value, filter, history and branch start
-                       empty, and it takes samples from the next ADC valid.
+                       empty. The restart takes 8 cycles, and the chain
+                       takes samples from the first ADC valid after it.
 ``NCOc_HI``            Takes effect at the chain's next sample, as the
                        specification gives it.
 ``BLE_AA_*``,          Used from the next sample's score. A hit that is already
