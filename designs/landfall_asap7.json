@@ -66,11 +66,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +case=workload",
+      "+test=idle",
+      "+test=one_listener +case=one_listener",
+      "+test=frames +case=ble_ch37,ble_ch38,ble_ch39,ble_ch10",
+      "+test=frames +case=zb_offsets",
+      "+test=replay +case=replay_zb,replay_ble",
+      "+test=hold_ble +case=hold_ble",
+      "+test=registers",
+      "+test=resets +case=replay_ble"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/landfall.py",
+  "model": "model/listener.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -67,6 +67,7 @@ module lf_output_stream (
   logic        outstanding_chain;
   logic [7:0]  request_tag;
   logic        data_ready;
+  logic [15:0] current_seq_ahead;
   logic [2:0]  gap;
   logic [2:0]  silent_pace;
 
@@ -140,9 +141,15 @@ module lf_output_stream (
   assign promote           = ~current_active & waiting_active & ~waiting_event;
 
   // Sending from the current context
+  // A committed stream runs one sample behind the writer, so a sample that
+  // waits for its check (the first after an 802.15.4 PHR) goes out no later
+  // than live samples do. Once the commit has ended every written sample may
+  // go.
+  assign current_seq_ahead = current_seq + 16'd1;
   assign current_can_send = current_active
                           & (current_count != current_limit)
                           & (current_seq != wr_seq[current_chain])
+                          & (current_ended | (current_seq_ahead != wr_seq[current_chain]))
                           & ~(current_ended & (current_seq == current_end))
                           & ~chain_reset[current_chain];
 

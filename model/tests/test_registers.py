@@ -6,8 +6,8 @@ def test_reset_values_and_masks():
     registers = reg.Registers()
     assert registers.read(reg.ID) == 0x4C46
     assert registers.read(reg.CTRL) == 0x0003
-    assert registers.read(reg.BLE_THRESH) == 0x1E94
-    assert registers.read(reg.ZB_LOCK) == 0x0960
+    assert registers.read(reg.BLE_THRESH) == 0x1C88
+    assert registers.read(reg.ZB_LOCK) == 0x03E8
     assert registers.read(reg.ZB_LEN) == 0x7F05
     assert registers.ble_aa == 0x8E89BED6
     registers.write(reg.ID, 0)

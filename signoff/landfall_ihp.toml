@@ -1,0 +1,2 @@
+include = "signoff/landfall_ihp.limits.toml"
+design = "designs/landfall_ihp.json"
