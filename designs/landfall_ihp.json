@@ -69,12 +69,15 @@
       "+test=workload +case=workload",
       "+test=idle",
       "+test=one_listener +case=one_listener",
-      "+test=frames +case=ble_ch37,ble_ch38,ble_ch39,ble_ch10",
-      "+test=frames +case=zb_offsets",
-      "+test=replay +case=replay_zb,replay_ble",
+      "+test=frames +case=ble_ch37,ble_ch38,ble_ch39,ble_ch10,ble_edges",
+      "+test=frames +case=zb_offsets,zigbee_edges,zigbee_sfd",
+      "+test=replay +case=replay_zb,replay_ble,replay_held",
       "+test=hold_ble +case=hold_ble",
       "+test=registers",
-      "+test=resets +case=replay_ble"
+      "+test=resets +case=replay_ble",
+      "+test=frames +case=frame_writes,stream_writes",
+      "+test=replay +case=replay_limit",
+      "+test=frames +case=stream_commit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,30 +7,30 @@ from west to east, and each bus has bit 0 at its west end.
 Ports
 -----
 
-=================  =====  ==========  =====================================================
-Port               Dir    Clock       Function
-=================  =====  ==========  =====================================================
-``cfg_clk``        in                 register port clock, 50 MHz
-``cfg_rst_n``      in                 register port reset, active low, asynchronous assertion
-``cfg_req``        in     cfg_clk     request level (four-phase)
-``cfg_ack``        out    cfg_clk     acknowledge level
-``cfg_we``         in     cfg_clk     1 for a write, 0 for a read
-``cfg_addr[7:0]``  in     cfg_clk     register address
-``cfg_wdata[15:0]`` in    cfg_clk     write data
-``cfg_rdata[15:0]`` out   cfg_clk     read data, valid while ``cfg_ack`` is high
-``adc_i[9:0]``     in     clk         ADC in-phase sample
-``adc_q[9:0]``     in     clk         ADC quadrature sample
-``adc_valid``      in     clk         sample strobe, at most one in 8 cycles
-``clk``            in                 core clock, 180 MHz (IHP) or 1.125 GHz (ASAP7)
-``rst_n``          in                 core reset, active low, asynchronous assertion
-``out_data[31:0]`` out    clk         ``{phase[5:0], protocol[1:0], q[11:0], i[11:0]}``
-``out_valid``      out    clk         one cycle per output sample
-``agc_ctrl[3:0]``  out    clk         ``{hold_zigbee, hold_ble, commit_zigbee, commit_ble}``
-``test_mode``      in     clk         0 in functional mode, 1 in test
-``scan_en``        in     clk         scan shift enable
-``scan_in[7:0]``   in     clk         scan chain inputs
-``scan_out[7:0]``  out    clk         scan chain outputs
-=================  =====  ==========  =====================================================
+=====================  =====  ==========  =====================================================
+Port                   Dir    Clock       Function
+=====================  =====  ==========  =====================================================
+``cfg_clk``            in                 register port clock, 50 MHz
+``cfg_rst_n``          in                 register port reset, active low, asynchronous assertion
+``cfg_req``            in     cfg_clk     request level (four-phase)
+``cfg_ack``            out    cfg_clk     acknowledge level
+``cfg_we``             in     cfg_clk     1 for a write, 0 for a read
+``cfg_addr[7:0]``      in     cfg_clk     register address
+``cfg_wdata[15:0]``    in     cfg_clk     write data
+``cfg_rdata[15:0]``    out    cfg_clk     read data, valid while ``cfg_ack`` is high
+``adc_i[9:0]``         in     clk         ADC in-phase sample
+``adc_q[9:0]``         in     clk         ADC quadrature sample
+``adc_valid``          in     clk         sample strobe, at most one in 8 cycles
+``clk``                in                 core clock, 180 MHz (IHP) or 1.125 GHz (ASAP7)
+``rst_n``              in                 core reset, active low, asynchronous assertion
+``out_data[31:0]``     out    clk         ``{phase[5:0], protocol[1:0], q[11:0], i[11:0]}``
+``out_valid``          out    clk         one cycle per output sample
+``agc_ctrl[3:0]``      out    clk         ``{hold_zigbee, hold_ble, commit_zigbee, commit_ble}``
+``test_mode``          in     clk         0 in functional mode, 1 in test
+``scan_en``            in     clk         scan shift enable
+``scan_in[7:0]``       in     clk         scan chain inputs
+``scan_out[7:0]``      out    clk         scan chain outputs
+=====================  =====  ==========  =====================================================
 
 Every output leaves a flip-flop. ``hold_ble`` is high while the BLE
 preamble detector holds (see :doc:`spec`), and ``hold_zigbee`` while the
@@ -94,29 +94,36 @@ Address  Name              Type  Reset   Fields
 When a write meets the running design
 -------------------------------------
 
-=====================  ==========================================================
-Write                  Outcome
-=====================  ==========================================================
-``CTRL`` enable 1 to 0  The chain stops taking samples from the next cycle. If it
-                       is committed, the commit drops with no check.
-``CTRL`` enable 0 to 1  The chain restarts: the phase is 0, the increment is the
-                       registers' value, filter, history and branch start
-                       empty. The restart takes 8 cycles, and the chain
-                       takes samples from the first ADC valid after it.
-``NCOc_HI``            Takes effect at the chain's next sample, as the
-                       specification gives it.
-``BLE_AA_*``,          Used from the next sample's score. A hit that is already
-``BLE_THRESH``,        in the pipeline stands.
-``ZB_LOCK``
-``BLE_CHAN``           Read when a hit starts de-whitening.
-``BLE_MAXLEN``,        Read when the check is decided.
-``BLE_TYPEMASK``,
-``ZB_LEN``
-``RELEASE``            Ends a commit that stands. With nothing committed it does
-                       nothing. A held hit is then dropped and the loser restarts.
-``CTRL.stream_en``     The stream switches at the next sample. A commit is still
-                       made and signalled on ``agc_ctrl``.
-=====================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Write
+     - Outcome
+   * - ``CTRL`` enable from 1 to 0
+     - The chain stops taking samples from the next cycle. If it is
+       committed, the commit drops with no check.
+   * - ``CTRL`` enable from 0 to 1
+     - The chain restarts: the phase is 0, the increment is the registers'
+       value, and filter, history and branch start empty. The restart takes
+       8 cycles, and the chain takes samples from the first ADC valid after
+       it.
+   * - ``NCOc_HI``
+     - Takes effect at the chain's next sample, as the specification gives
+       it.
+   * - ``BLE_AA_LO``, ``BLE_AA_HI``, ``BLE_THRESH``, ``ZB_LOCK``
+     - Used from the next sample's score. A hit that is already in the
+       pipeline stands.
+   * - ``BLE_CHAN``
+     - Read when a hit starts de-whitening.
+   * - ``BLE_MAXLEN``, ``BLE_TYPEMASK``, ``ZB_LEN``
+     - Read when the check is decided.
+   * - ``RELEASE``
+     - Ends a commit that stands. A held hit is then dropped and the loser
+       restarts. With nothing committed it does nothing.
+   * - ``CTRL.stream_en``
+     - The stream switches at the next sample. A commit is still made and
+       signalled on ``agc_ctrl``.
 
 A write and a hit in the same cycle are both taken: the register changes,
 and the hit is judged with the old value. A read of ``STATUS`` or of a

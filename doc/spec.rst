@@ -316,7 +316,16 @@ last sample sent is free.
 
 With ``CTRL.stream_en`` set, the stream carries every sample of the chain
 that ``CTRL.stream_sel`` names, with ``protocol = 0`` and ``phase = s mod
-64``, and commits are signalled on ``agc_ctrl`` only.
+64``, and commits are signalled on ``agc_ctrl`` only. A commit's samples that
+were written before the switch still go out as frame words, the stream
+carries the samples written after it, and the commit keeps advancing without
+output while the stream holds the output. When ``stream_en`` falls, the
+commit goes on from the first sample written after the last stream word.
+
+The committed stream runs one sample behind the chain's writer: sample ``s``
+goes out once sample ``s + 1`` has been written, or once the commit has
+ended. The sample after the 802.15.4 PHR then leaves no later than a live
+sample would, although it waits for the check.
 
 Resets
 ------

@@ -1,12 +1,22 @@
 """Write the testbench cases in tests/cases/ from generated frames and the model."""
 
+import collections
 import pathlib
 import sys
+
+import numpy as np
 
 from . import frames
 from . import frontend
 from . import registers as reg
+from .ble import BleBranch
+from .ble import template
+from .listener import BLE
+from .listener import CHECK_OFFSET
 from .listener import Listener
+from .listener import ZIGBEE
+from .zigbee import LINE
+from .zigbee import ZigbeeBranch
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -20,6 +30,33 @@ ZB_LOCK = 1000
 DATA_AA = 0x4B2D9A35
 DATA_CRC_INIT = 0x3A5C1D
 GAP = None
+
+# The first frame locks on its fourth zero, which puts the SFD's second symbol on the twelfth boundary after the
+# lock. The second locks on its third and runs out of boundaries, then the SFD breaks after 7 and before it.
+ZB_SFD_FRAMES = [
+    [0] * 14 + [7, 10, 0, 0],
+    [0] * 15 + [7, 10, 0, 0],
+    [0] * 8 + [7, 7, 10, 0, 0],
+    [0] * 8 + [3, 7, 10, 0, 0],
+]
+
+# Empty ADC slots that outlast the pipeline from the ADC pins to the arbiter and the stream
+DRAIN_SLOTS = 48
+
+# BLE hit this many samples after the 802.15.4 SFD: the held hit is HISTORY_DEPTH - 2 old at the PHR failure
+HISTORY_DEPTH = 64
+HELD_AGE_LIMIT_LAG = CHECK_OFFSET[ZIGBEE] - (HISTORY_DEPTH - 2)
+ZB_PREAMBLE_SAMPLES = 8 * 256
+
+# amplitude, carrier offset, threshold above the peak
+BLE_EDGE_FRAMES = [
+    (12, -60e3, 0), (16, 40e3, 0), (20, 0.0, 1), (25, -20e3, 0), (35, 80e3, 0),
+    (14, 20e3, 1), (60, -40e3, 0), (180, 10e3, 0), (18, -80e3, 1), (22, 60e3, 0),
+]
+ZB_EDGE_FRAMES = [
+    (720, 0.0, 0), (720, 60e3, 1), (250, -40e3, 0), (160, 20e3, 0), (720, -120e3, 0),
+    (400, 100e3, 1), (200, 0.0, 0), (600, -60e3, 0),
+]
 
 
 def setup(ctrl=0x0003, extra=()):
@@ -56,28 +93,121 @@ class Builder:
         self.scene = frames.Scene(length, noise=NOISE, seed=seed)
         self.writes = writes
         self.gaps = []
+        self.timed = []
+        self.quantized = None
 
     def ble(self, start, channel=37, pdu_type=0, payload=b"\x01\x02\x03\x04\x05\x06", offset=0.0,
-            access_address=frames.ADVERTISING_AA, crc_init=frames.ADVERTISING_CRC_INIT, bits=None):
+            access_address=frames.ADVERTISING_AA, crc_init=frames.ADVERTISING_CRC_INIT, bits=None,
+            amplitude=BLE_AMPLITUDE):
         baseband, _ = frames.ble_frame(access_address, channel, pdu_type, payload, crc_init=crc_init)
         if bits is not None:
             baseband = baseband[:bits * 16]
-        return self.scene.add(baseband, start, BLE_IF, BLE_AMPLITUDE, offset)
+        return self.scene.add(baseband, start, BLE_IF, amplitude, offset)
 
-    def zigbee(self, start, payload, offset=0.0, length=None, lost_symbols=0):
-        baseband, _ = frames.zb_frame(payload, length)
+    def zigbee(self, start, payload, offset=0.0, length=None, lost_symbols=0, amplitude=ZB_AMPLITUDE, symbols=None):
+        if symbols is None:
+            baseband, _ = frames.zb_frame(payload, length)
+        else:
+            baseband = frames.oqpsk(symbols)
         skip = 256 * lost_symbols
-        return self.scene.add(baseband[skip:], start + skip, ZB_IF, ZB_AMPLITUDE, offset)
+        return self.scene.add(baseband[skip:], start + skip, ZB_IF, amplitude, offset)
+
+    def write(self, at, address, data):
+        """A register write ahead of ADC sample at, once the samples before it have left the pipeline."""
+        self.timed.append([at, address, data])
+        self.drain(at)
+        return self.timed[-1]
+
+    def drain(self, at):
+        if self.gaps.count(at) < DRAIN_SLOTS:
+            self.gaps += [at] * (DRAIN_SLOTS - self.gaps.count(at))
+
+    def samples(self):
+        """ADC samples without gaps, drawn once."""
+        if self.quantized is None:
+            self.quantized = self.scene.quantize()
+        return self.quantized
 
     def adc(self):
-        i, q = self.scene.quantize()
-        slots = list(zip(i.tolist(), q.tolist()))
-        for position in sorted(self.gaps, reverse=True):
-            slots.insert(position, GAP)
+        i, q = self.samples()
+        slots = []
+        self.slot_of = {}
+        gaps = collections.Counter(self.gaps)
+        for n, sample in enumerate(zip(i.tolist(), q.tolist())):
+            slots += [GAP] * gaps[n]
+            self.slot_of[n] = len(slots)
+            slots.append(sample)
         return slots
 
     def case(self):
-        return self.adc(), {0: self.writes}
+        slots = self.adc()
+        writes = {0: list(self.writes)}
+        for at, address, data in sorted(self.timed, key=lambda write: write[0]):
+            writes.setdefault(self.slot_of[at], []).append((address, data))
+        return slots, writes
+
+
+# sample positions
+
+def adc_index(s):
+    """ADC sample that completes decimated sample s of a chain that has not restarted."""
+    return frontend.TAPS - 1 + frontend.DECIMATION * s
+
+
+def frame_samples(start, end):
+    """Decimated samples that an ADC span [start, end) completes."""
+    first = max(0, start - frontend.TAPS + 1)
+    return slice((first + frontend.DECIMATION - 1) // frontend.DECIMATION,
+                 (end - frontend.TAPS + frontend.DECIMATION) // frontend.DECIMATION)
+
+
+def first_at_least(scores, start, end, threshold):
+    """First sample of a frame's span whose score meets a threshold."""
+    span = frame_samples(start, end)
+    return span.start + int(np.argmax(scores[span] >= threshold))
+
+
+# threshold edges
+
+def ble_scores(builder, access_address=frames.ADVERTISING_AA):
+    """Sync score of every chain 0 sample, for a case that never restarts or retunes chain 0."""
+    i, q = builder.samples()
+    yi, yq = frontend.run_chain(i, q, [frontend.increment_for(BLE_IF)] * len(i))
+    previous_i = np.concatenate([[0], yi[:-1]])
+    previous_q = np.concatenate([[0], yq[:-1]])
+    bits = (previous_i * yq - previous_q * yi >= 0).astype(np.int64)
+    reference = template(access_address)
+    pattern = np.array([(reference >> t) & 1 for t in range(160)])
+    windows = np.lib.stride_tricks.sliding_window_view(bits, 160)
+    scores = np.full(len(bits), -1)
+    scores[159:] = (windows == pattern).sum(axis=1)
+    return scores
+
+
+def zigbee_accumulators(slots, writes):
+    """Updated accumulator of every sample that the 802.15.4 branch tests for lock."""
+    trace = {}
+
+    class Tracing(ZigbeeBranch):
+        def step(self, s, yi, yq):
+            tested = self.mode == "search" and self.fill >= LINE - 1
+            events = super().step(s, yi, yq)
+            if tested:
+                trace[s] = int(self.accumulator[s % LINE])
+            return events
+
+    listener = Listener()
+    listener.branch_types = (BleBranch, Tracing)
+    listener.run(slots, writes)
+    return trace
+
+
+def set_zigbee_edges(builder, edges):
+    """Set each ZB_LOCK write to the peak accumulator over its frame's preamble, or one above, in frame order."""
+    for start, write, above in edges:
+        trace = zigbee_accumulators(*builder.case())
+        preamble = frame_samples(start, start + ZB_PREAMBLE_SAMPLES + 32)
+        write[2] = max(trace[s] for s in range(preamble.start, preamble.stop) if s in trace) + above
 
 
 # cases
@@ -144,11 +274,217 @@ def replay_ble():
     return builder.case()
 
 
+def hit_samples(result, chain):
+    """Every hit sample of a chain: committed, held or dropped."""
+    hits = {frame.hit for frame in result.frames if frame.chain == chain}
+    hits |= {event[3] for event in result.events if event[1] == chain and event[2] in ("held", "dropped")}
+    return sorted(hits)
+
+
+def held_pairs(length, seed, zigbee_starts, lags):
+    """Frame pairs whose hits lie lags samples apart (BLE hit minus 802.15.4 hit), the first of each failing
+    its check. Returns the builder and the hit samples of both chains."""
+    ble_starts = [start + 2560 + 4 * lag - 656 for start, lag in zip(zigbee_starts, lags)]
+    for _ in range(6):
+        builder = Builder(length, seed, setup())
+        for pair, (zigbee_start, ble_start, lag) in enumerate(zip(zigbee_starts, ble_starts, lags)):
+            if lag < 0:
+                builder.zigbee(zigbee_start, zb_payload(5, seed + pair))
+                builder.ble(ble_start, pdu_type=7, payload=ble_payload(6, seed + pair))
+            else:
+                builder.zigbee(zigbee_start, b"", length=2)
+                builder.ble(ble_start, payload=ble_payload(6, seed + pair))
+        result = Listener().run(*builder.case())
+        ble_hits = hit_samples(result, BLE)
+        zigbee_hits = hit_samples(result, ZIGBEE)
+        assert len(ble_hits) == len(zigbee_hits) == len(lags)
+        errors = [lag - (ble - zigbee) for ble, zigbee, lag in zip(ble_hits, zigbee_hits, lags)]
+        if not any(errors):
+            break
+        ble_starts = [start + 4 * error for start, error in zip(ble_starts, errors)]
+    assert not any(errors)
+
+    # Empty slots after the first hit and after the failing check keep the order and the age exact
+    for ble_hit, zigbee_hit, lag in zip(ble_hits, zigbee_hits, lags):
+        if lag < 0:
+            builder.drain(adc_index(ble_hit) + 1)
+            builder.drain(adc_index(ble_hit + CHECK_OFFSET[BLE]) + 1)
+        else:
+            builder.drain(adc_index(zigbee_hit + CHECK_OFFSET[ZIGBEE]) + 1)
+    return builder, ble_hits, zigbee_hits
+
+
+def replay_held():
+    """Held hits near the age limit in both directions, one just too old, and one dropped by a RELEASE."""
+    lags = [HELD_AGE_LIMIT_LAG + 1, HELD_AGE_LIMIT_LAG - 1, -3, 68]
+    builder, _, zigbee_hits = held_pairs(22400, 107, [400, 5400, 10400, 17400], lags)
+    builder.write(adc_index(zigbee_hits[3] + 100), reg.RELEASE, 1)
+    return builder.case()
+
+
+def replay_limit():
+    """A held BLE hit exactly HISTORY_DEPTH - 2 samples older than the writer when the 802.15.4 check fails."""
+    builder, _, _ = held_pairs(5200, 111, [400], [HELD_AGE_LIMIT_LAG])
+    return builder.case()
+
+
+def zigbee_hits_alone(builder):
+    """802.15.4 hit samples with chain 0 disabled, so that no commit of the other chain stops the branch."""
+    slots, writes = builder.case()
+    result = Listener().run(slots, {0: writes[0] + [(reg.CTRL, 0x0002)]})
+    return hit_samples(result, ZIGBEE)
+
+
+def zigbee_sfd():
+    """An SFD on the twelfth boundary after the lock, a lock that runs out of boundaries, and broken SFDs."""
+    builder = Builder(18800, 113, setup())
+    start = 300
+    for symbols in ZB_SFD_FRAMES:
+        start = builder.zigbee(start, b"", symbols=symbols) + 400
+    return builder.case()
+
+
+def frame_writes():
+    """Register writes that meet frames: AA and threshold at the hit sample, fields between hit and check,
+    RELEASE and disables during commits."""
+    builder = Builder(40000, 108, setup())
+    sync = BLE_THRESH & 0xFF
+    spans = []
+
+    def ble(start, **options):
+        end = builder.ble(start, **options)
+        spans.append((start, end))
+        return end
+
+    crossing = ble(600, access_address=DATA_AA, payload=ble_payload(4, 20), offset=15e3)
+    lowered = ble(crossing + 900, payload=ble_payload(4, 21), amplitude=30, offset=-35e3)
+    channel = ble(lowered + 900, payload=ble_payload(6, 22))
+    typemask = ble(channel + 900, payload=ble_payload(6, 23), offset=45e3)
+    phr = builder.zigbee(typemask + 900, b"", length=5, offset=-20e3)
+    release_a = ble(phr + 900, payload=ble_payload(6, 25))
+    release_b = ble(release_a + 900, payload=ble_payload(6, 26), offset=-50e3)
+    release_c = builder.zigbee(release_b + 900, b"", length=3)
+    disable_zigbee = builder.zigbee(release_c + 900, b"", length=5, offset=70e3)
+    disable_ble = ble(disable_zigbee + 1500, payload=ble_payload(6, 29))
+    ble(disable_ble + 1500, payload=ble_payload(5, 30), offset=25e3)
+
+    # The new AA and the lowered threshold arrive just ahead of the sample that hits
+    scores = ble_scores(builder, DATA_AA)
+    hit = first_at_least(scores, *spans[0], sync)
+    builder.write(adc_index(hit), reg.BLE_AA_LO, DATA_AA & 0xFFFF)
+    builder.write(adc_index(hit), reg.BLE_AA_HI, DATA_AA >> 16)
+    builder.write(adc_index(hit) + 800, reg.BLE_AA_LO, frames.ADVERTISING_AA & 0xFFFF)
+    builder.write(adc_index(hit) + 800, reg.BLE_AA_HI, frames.ADVERTISING_AA >> 16)
+    scores = ble_scores(builder)
+    peak = int(scores[frame_samples(*spans[1])].max())
+    hit = first_at_least(scores, *spans[1], peak)
+    builder.write(spans[1][0], reg.BLE_THRESH, (BLE_THRESH & 0xFF00) | (peak + 1))
+    builder.write(adc_index(hit), reg.BLE_THRESH, (BLE_THRESH & 0xFF00) | peak)
+    builder.write(adc_index(hit) + 800, reg.BLE_THRESH, BLE_THRESH)
+
+    # Fields between the hit and the check, then commits ended by RELEASE and by disabling their chain
+    ble_hits = [first_at_least(scores, start, end, sync) for start, end in spans]
+    zigbee_hits = zigbee_hits_alone(builder)
+    builder.write(adc_index(ble_hits[2] + 20), reg.BLE_CHAN, 38)
+    builder.write(adc_index(ble_hits[2] + 90), reg.BLE_CHAN, 37)
+    builder.write(adc_index(ble_hits[3] + 40), reg.BLE_TYPEMASK, 0x007E)
+    builder.write(adc_index(ble_hits[3] + 90), reg.BLE_TYPEMASK, 0x007F)
+    builder.write(adc_index(zigbee_hits[0] + 64), reg.ZB_LEN, 0x7F06)
+    builder.write(adc_index(zigbee_hits[0] + 150), reg.ZB_LEN, 0x7F05)
+    builder.write(adc_index(ble_hits[4] + 150), reg.RELEASE, 1)
+    builder.write(adc_index(ble_hits[5] + 101), reg.RELEASE, 1)
+    builder.write(adc_index(zigbee_hits[1] + 77), reg.RELEASE, 1)
+    builder.write(adc_index(zigbee_hits[2] + 301), reg.CTRL, 0x0001)
+    builder.write(adc_index(zigbee_hits[2] + 400), reg.CTRL, 0x0003)
+    builder.write(adc_index(ble_hits[6] + 200), reg.CTRL, 0x0002)
+    builder.write(adc_index(ble_hits[6] + 300), reg.CTRL, 0x0003)
+    return builder.case()
+
+
+def stream_writes():
+    """Stream mode on both chains, increments changed mid-stream, chain restarts, and commits under the stream."""
+    builder = Builder(16000, 109, setup(ctrl=0x000F))
+    zigbee_end = builder.zigbee(1500, zb_payload(4, 31), offset=30e3)
+    ble_end = builder.ble(zigbee_end + 1500, payload=ble_payload(10, 32))
+    builder.ble(ble_end + 3000, payload=ble_payload(5, 33), offset=-20e3)
+    ble = frontend.increment_for(BLE_IF)
+    zigbee = frontend.increment_for(ZB_IF)
+    retuned = frontend.increment_for(ZB_IF + 40e3)
+
+    # Chain 1: low half alone, then the high half, mid-frame
+    builder.write(3000, reg.NCO1_LO, retuned & 0xFFFF)
+    builder.write(3403, reg.NCO1_HI, retuned >> 16)
+
+    # Chain 1 restarts while streamed
+    builder.write(4601, reg.CTRL, 0x000D)
+    builder.write(4802, reg.CTRL, 0x000F)
+
+    # Chain 0 streamed, then a second high write replaces the pending increment
+    builder.write(5501, reg.CTRL, 0x0007)
+    builder.write(6003, reg.NCO0_LO, 0x1234)
+    builder.write(6003, reg.NCO0_HI, 0x00AB)
+    builder.write(6003, reg.NCO0_LO, (ble + 5000) & 0xFFFF)
+    builder.write(6003, reg.NCO0_HI, (ble + 5000) >> 16)
+    builder.write(6600, reg.NCO0_LO, ble & 0xFFFF)
+    builder.write(6600, reg.NCO0_HI, ble >> 16)
+    builder.write(6600, reg.NCO1_LO, zigbee & 0xFFFF)
+    builder.write(6600, reg.NCO1_HI, zigbee >> 16)
+
+    # The BLE frame commits under the stream, which goes off once the commit has ended
+    result = Listener().run(*builder.case())
+    hits = hit_samples(result, BLE)
+    builder.write(adc_index(hits[0] + 600), reg.CTRL, 0x0003)
+    return builder.case()
+
+
+def stream_commit():
+    """The stream switched on and off while a commit stands."""
+    builder = Builder(6400, 112, setup())
+    end = builder.ble(300, payload=ble_payload(10, 34))
+    builder.ble(end + 500, payload=ble_payload(10, 35), offset=30e3)
+    result = Listener().run(*builder.case())
+    hits = hit_samples(result, BLE)
+    builder.write(adc_index(hits[0] + 100), reg.CTRL, 0x0007)
+    builder.write(adc_index(hits[0] + 200), reg.CTRL, 0x0003)
+    builder.write(adc_index(hits[1] - 100), reg.CTRL, 0x0007)
+    builder.write(adc_index(hits[1] + 30), reg.CTRL, 0x0003)
+    return builder.case()
+
+
 def hold_ble():
     """A BLE frame, then a lone preamble that times out."""
     builder = Builder(3600, 106, setup())
     end = builder.ble(250, payload=ble_payload(6, 13))
     builder.ble(end + 400, bits=9)
+    return builder.case()
+
+
+def ble_edges():
+    """Sync threshold at each frame's peak score (a hit) or one above it (no hit), over a range of levels."""
+    builder = Builder(17000, 120, setup())
+    edges = []
+    start = 700
+    for amplitude, offset, above in BLE_EDGE_FRAMES:
+        end = builder.ble(start, payload=b"", amplitude=amplitude, offset=offset)
+        edges.append((start, end, above))
+        start = end + 300
+    scores = ble_scores(builder)
+    for start, end, above in edges:
+        peak = int(scores[frame_samples(start, end)].max())
+        builder.write(start - 150, reg.BLE_THRESH, (BLE_THRESH & 0xFF00) | (peak + above))
+    return builder.case()
+
+
+def zigbee_edges():
+    """Lock threshold at each frame's peak accumulator or one above it, full scale included."""
+    builder = Builder(28800, 121, setup(extra=[(reg.ZB_LEN, 0x7F00)]))
+    edges = []
+    start = 600
+    for amplitude, offset, above in ZB_EDGE_FRAMES:
+        end = builder.zigbee(start, b"", length=0, amplitude=amplitude, offset=offset)
+        edges.append((start, builder.write(start - 200, reg.ZB_LOCK, 0x3FFF), above))
+        start = end + 400
+    set_zigbee_edges(builder, edges)
     return builder.case()
 
 
@@ -163,6 +499,14 @@ CASE_BUILDERS = {
     "replay_zb": replay_zb,
     "replay_ble": replay_ble,
     "hold_ble": hold_ble,
+    "replay_held": replay_held,
+    "replay_limit": replay_limit,
+    "frame_writes": frame_writes,
+    "stream_writes": stream_writes,
+    "stream_commit": stream_commit,
+    "zigbee_sfd": zigbee_sfd,
+    "ble_edges": ble_edges,
+    "zigbee_edges": zigbee_edges,
 }
 
 EXPECTED_COMMITS = {
@@ -176,6 +520,19 @@ EXPECTED_COMMITS = {
     "replay_zb": [1, 2],
     "replay_ble": [2, 1],
     "hold_ble": [1],
+    "replay_held": [2, 1, 2, 1, 2, 2],
+    "replay_limit": [2, 1],
+    "frame_writes": [1, 1, 1, 1, 2, 1, 1, 2, 2, 1, 1],
+    "stream_writes": [2, 1, 1],
+    "stream_commit": [1, 1],
+    "zigbee_sfd": [2],
+    "ble_edges": [1] * 7,
+    "zigbee_edges": [2] * 6,
+}
+
+# model notes that a case means to raise
+EXPECTED_NOTES = {
+    "replay_held": ["held hit at sample 2050 is 63 samples old, dropped"],
 }
 
 
@@ -183,7 +540,11 @@ EXPECTED_COMMITS = {
 
 def write_case(directory, name, adc, writes, result):
     directory.mkdir(parents=True, exist_ok=True)
-    lines = [f"{address:02X}{data:04X}" for address, data in writes[0]] + ["FFFFFF"]
+    lines = []
+    for slot in sorted(writes):
+        prefix = f"{slot:06X}" if slot else ""
+        lines += [f"{prefix}{address:02X}{data:04X}" for address, data in writes[slot]]
+    lines.append("FFFFFF")
     (directory / f"{name}.regs.hex").write_text("\n".join(lines) + "\n")
     lines = []
     for sample in adc:
@@ -208,6 +569,11 @@ def build(name, history_depth=64):
     return adc, writes, result
 
 
+def expected(name, result):
+    notes = [note.split(": ", 1)[1] for note in result.notes]
+    return result.commits == EXPECTED_COMMITS[name] and notes == EXPECTED_NOTES.get(name, [])
+
+
 def main():
     directory = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
     total = 0
@@ -216,9 +582,9 @@ def main():
         adc, writes, result = build(name)
         total += len(adc)
         passed = [frame.passed for frame in result.frames]
-        status = "ok" if result.commits == EXPECTED_COMMITS[name] and not result.notes else "UNEXPECTED"
+        status = "ok" if expected(name, result) else "UNEXPECTED"
         failed |= status != "ok"
-        print(f"{name:13s} {len(adc):6d} slots, {len(result.words):5d} words, commits {result.commits}, "
+        print(f"{name:14s} {len(adc):6d} slots, {len(result.words):5d} words, commits {result.commits}, "
               f"checks {passed} {status}")
         write_case(directory, name, adc, writes, result)
     print(f"{total} slots in all")

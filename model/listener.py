@@ -92,6 +92,8 @@ class Listener:
     sample; writes at slot 0 are the ones made after reset.
     """
 
+    branch_types = (BleBranch, ZigbeeBranch)
+
     def __init__(self, history_depth=64):
         self.depth = history_depth
 
@@ -135,7 +137,7 @@ class Listener:
         for chain in (BLE, ZIGBEE):
             for epoch in epochs[chain]:
                 epoch.yi, epoch.yq = frontend.run_chain(epoch.samples_i, epoch.samples_q, epoch.steps)
-                n = np.arange(len(epoch.yi)) * 4 + 3
+                n = frontend.TAPS - 1 + frontend.DECIMATION * np.arange(len(epoch.yi))
                 epoch.write_slot = np.asarray(epoch.slot, dtype=np.int64)[n] if len(n) else n
                 epoch.write_adc = np.asarray(epoch.adc_index, dtype=np.int64)[n] if len(n) else n
         return epochs
@@ -144,7 +146,8 @@ class Listener:
         writes = writes or {}
         epochs = self._chains(adc, writes)
         registers = Registers()
-        ports = [Port(BLE, BleBranch(registers)), Port(ZIGBEE, ZigbeeBranch(registers))]
+        ble_type, zigbee_type = self.branch_types
+        ports = [Port(BLE, ble_type(registers)), Port(ZIGBEE, zigbee_type(registers))]
         epoch_index = [0, 0]
         for chain in (BLE, ZIGBEE):
             ports[chain].epoch = epochs[chain][0]
@@ -242,7 +245,7 @@ class Listener:
             return True
         check_adc = frame.epoch.write_adc[frame.check] if frame.check < len(frame.epoch.write_adc) else None
         if check_adc is None:
-            check_adc = frame.epoch.first + 4 * frame.check + 3
+            check_adc = frame.epoch.first + frontend.TAPS - 1 + frontend.DECIMATION * frame.check
         sample_adc = port.epoch.write_adc[port.read]
         return sample_adc >= check_adc - 4 * (self.depth - STOP_MARGIN)
 

@@ -140,11 +140,12 @@ module lf_arbiter #(
   assign continuing  = committed & ~end_restart & ~end_resume;
 
   // Held hit, including one made in this cycle
-  // The stream reads the hit sample a few cycles after the commit, so a held
-  // hit is kept only while one more write leaves its sample in the history.
+  // A held hit commits while its sample is at most DEPTH - 2 behind the last
+  // one written. The stream reads it a few cycles after the commit, and two
+  // more writes, at least 64 cycles, would be needed to overwrite it.
   assign held_now     = (held_valid | hit_live[loser]) & chain_enable[loser];
   assign held_now_seq = held_valid ? held_sample : hit_seq[loser];
-  assign held_fresh   = ~(held_valid & held_age_valid & (held_age >= 16'(DEPTH - 1)));
+  assign held_fresh   = ~(held_valid & held_age_valid & (held_age >= 16'(DEPTH)));
 
   assign switch_to_loser = end_resume & held_now & held_fresh;
   assign drop_stale      = end_resume & held_now & ~held_fresh;

@@ -68,6 +68,8 @@ module lf_output_stream (
   logic [7:0]  request_tag;
   logic        data_ready;
   logic [15:0] current_seq_ahead;
+  logic        current_written;
+  logic        stream_flush;
   logic [2:0]  gap;
   logic [2:0]  silent_pace;
 
@@ -143,15 +145,18 @@ module lf_output_stream (
   // Sending from the current context
   // A committed stream runs one sample behind the writer, so a sample that
   // waits for its check (the first after an 802.15.4 PHR) goes out no later
-  // than live samples do. Once the commit has ended every written sample may
-  // go.
+  // than live samples do. The lag is waived once the commit has ended, while
+  // the continuous stream holds the output, and while a switch to it sends
+  // the frame's last written sample first.
+  assign current_written = current_active
+                         & (current_count != current_limit)
+                         & (current_seq != wr_seq[current_chain])
+                         & ~(current_ended & (current_seq == current_end))
+                         & ~chain_reset[current_chain];
   assign current_seq_ahead = current_seq + 16'd1;
-  assign current_can_send = current_active
-                          & (current_count != current_limit)
-                          & (current_seq != wr_seq[current_chain])
-                          & (current_ended | (current_seq_ahead != wr_seq[current_chain]))
-                          & ~(current_ended & (current_seq == current_end))
-                          & ~chain_reset[current_chain];
+  assign stream_flush      = stream_en & ~stream_mode & current_written;
+  assign current_can_send  = current_written
+                           & (current_ended | stream_mode | stream_flush | (current_seq_ahead != wr_seq[current_chain]));
 
   assign request_free   = ~outstanding & ~data_ready;
   assign commit_issue   = ~stream_mode & current_can_send & request_free;
@@ -299,7 +304,7 @@ module lf_output_stream (
       stream_mode  <= 1'b0;
       stream_chain <= 1'b0;
     end else begin
-      stream_mode  <= stream_en;
+      stream_mode  <= stream_en & ~stream_flush;
       stream_chain <= stream_sel;
     end
   end

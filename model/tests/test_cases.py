@@ -6,8 +6,7 @@ from model import gen_cases
 def test_committed_cases_are_current(tmp_path):
     for name in gen_cases.CASE_BUILDERS:
         adc, writes, result = gen_cases.build(name)
-        assert result.commits == gen_cases.EXPECTED_COMMITS[name], name
-        assert not result.notes, name
+        assert gen_cases.expected(name, result), name
         gen_cases.write_case(tmp_path, name, adc, writes, result)
         for kind in ("regs", "adc", "out", "commits"):
             fresh = (tmp_path / f"{name}.{kind}.hex").read_text()

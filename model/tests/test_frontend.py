@@ -2,6 +2,7 @@ import numpy as np
 
 from model import channel_filter
 from model import frontend
+from model.listener import Listener
 
 
 def test_coefficients():
@@ -74,3 +75,11 @@ def test_pending_increment_applies_after_the_next_sample():
     # samples 0 to 2 at angle 0, sample 3 at 90 degrees
     assert re[:3].tolist() == [195] * 3
     assert re[3] == 0 and im[3] == -196
+
+
+def test_sample_is_written_with_its_last_input():
+    slots = [(0, 0)] * 40 + [None] * 3 + [(0, 0)] * 10
+    epochs = Listener()._chains(slots, {})
+    epoch = epochs[0][0]
+    assert epoch.write_adc.tolist() == [31, 35, 39, 43, 47]
+    assert epoch.write_slot.tolist() == [31, 35, 39, 46, 50]

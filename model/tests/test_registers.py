@@ -1,3 +1,4 @@
+from model import gen_cases
 from model import registers as reg
 from model.listener import Listener
 
@@ -59,3 +60,15 @@ def test_stream_mode_sends_every_sample():
         assert word & 0xFFF == int(yi[s]) & 0xFFF
     assert listener.registers.read(reg.COMMITS) == 1
     assert listener.registers.read(reg.STATUS) == 0
+
+
+def test_stream_switch_sends_every_committed_sample_once():
+    _, _, result = gen_cases.build("stream_commit")
+    hit = result.frames[0].hit
+    protocols = [(word >> 24) & 3 for word in result.words]
+    phases = [word >> 26 for word in result.words]
+    # the stream goes on at s_hit + 100 and off at s_hit + 200
+    assert protocols[:300] == [1] * 100 + [0] * 100 + [1] * 100
+    assert phases[99] == 99 % 64
+    assert phases[100] == (hit + 100) % 64
+    assert phases[200] == 200 % 64

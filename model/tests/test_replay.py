@@ -42,3 +42,22 @@ def test_stream_replays_from_the_hit_sample():
         assert word & 0xFFF == int(yi[s]) & 0xFFF
         assert (word >> 12) & 0xFFF == int(yq[s]) & 0xFFF
         assert word >> 26 == k % 64
+
+
+def test_held_hit_at_the_age_limit_commits():
+    _, _, result = gen_cases.build("replay_limit")
+    zigbee, ble = result.frames
+    assert zigbee.passed is False and ble.passed
+    # the writer holds the failing check sample, so the held hit is HISTORY_DEPTH - 2 older
+    assert zigbee.check - ble.hit == 64 - 2
+    assert not result.notes
+
+
+def test_held_hit_one_older_is_dropped():
+    _, _, result = gen_cases.build("replay_held")
+    held = [event[3] for event in result.events if event[2] == "held"]
+    dropped = [event[3] for event in result.events if event[2] == "dropped"]
+    zigbee_checks = [frame.check for frame in result.frames if frame.chain == 1]
+    assert zigbee_checks[1] - held[1] == 64 - 1
+    assert held[1] in dropped
+    assert result.commits == [2, 1, 2, 1, 2, 2]

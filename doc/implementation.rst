@@ -1,0 +1,143 @@
+Landfall-MPL implementation
+===========================
+
+The block is one flat, logic-only macro, hardened from one RTL on IHP SG13G2
+at 180 MHz and on ASAP7 at 1.125 GHz with OpenROAD-flow-scripts and the
+project's own hooks. This document derives the main sizes and margins and
+describes the clocking, floorplan, power grid and scan structure.
+
+Block structure
+---------------
+
+================================  =====================================================
+Instance                          Unit
+================================  =====================================================
+``u_adc_input``                   ADC port registers and the valid for each chain
+``u_downconverter0``, ``1``       24-bit phase accumulator, rotation table, complex multiplier
+``u_filter0``, ``1``              32-tap channel filter, decimation by 4
+``u_history0``, ``1``             ``HISTORY_DEPTH`` x 24-bit circular buffer with two readers
+``u_ble``                         BLE discriminator, sync correlator, preamble detector, header check
+``u_zigbee``                      802.15.4 quantizer, delay line, correlator, accumulators, despreader
+``u_arbiter``                     commit, check outcome, loser stop, held hit, replay
+``u_output_stream``               output words, ``out_*`` and ``agc_ctrl`` port registers
+``u_regfile``, ``u_cfg_port``     register file and the ``cfg_clk`` port with its crossing
+``clock_entry[k].u_gate``         unit clock gates and their enable registers
+================================  =====================================================
+
+Clocks and resets
+-----------------
+
+``clk`` clocks every unit through one unit gate at the clock entry. The gate
+enable is a register at the clock entry that samples the unit's own
+``busy_next``, the next state of its producer's output valid, and the local
+reset. Each unit's clock therefore runs only in the cycles in which one of
+its valids or its state machine needs an edge. Below the unit gate, each
+register group has its own gate, and storage written one entry at a time
+(filter buffer entries, history slots, 802.15.4 accumulators) has one gate
+per entry. The register file is woken by a register access, and both
+downconverters too, because an ``NCOc_HI`` write reaches them a cycle
+later.
+
+``cfg_clk`` clocks the front half of the register port only. A request
+crosses to the core as a level through a two-flop synchronizer, and the
+acknowledge returns the same way. The address, write data and read data are
+held words that the far side samples only after the level has crossed.
+
+Each domain has a reset synchronizer with asynchronous assertion and release
+after two edges, bypassed in test mode. Every other flop has a synchronous
+reset or none, because ASAP7's scan flops have no asynchronous reset. The
+synchronous reset needs clock edges, so each unit ORs its registered local
+reset into every gate enable. Two edges release the synchronizer, one
+registers the reset at the clock entry, one opens the unit gate, and one
+more applies the unit's local copy below its group gates. A reset of 8
+cycles of each clock is therefore enough, with 3 cycles to spare.
+
+Timing budget
+-------------
+
+================================  ============  ============
+Item (ns)                         IHP slow      ASAP7 SS
+================================  ============  ============
+period                            5.556         0.8889
+setup uncertainty (3%)            0.167         0.027
+late derate (5% of the path)      0.22          0.032
+scan multiplexer                  0.18          0.018
+flop clock to Q and setup         0.70          0.10
+skew allowance                    0.30          0.050
+left for logic                    about 4.0     about 0.66
+================================  ============  ============
+
+An XOR2 costs 0.34 ns on IHP and 61 ps on ASAP7 RVT, so a stage holds about
+10 XOR-class levels, or 5 adder levels on IHP, which has no full-adder cell.
+The deep paths are registered in the RTL: the rotation table output ahead of
+the partial products, the multipliers as partial products and then the final
+add, the correlator and popcount trees in three stages (the 802.15.4 tree in
+six), the filter's tap multiplexer and coefficient ahead of its multiplier,
+and the history's read multiplexer.
+
+Port budgets count from the mean clock arrival at the registers. The
+``agc_ctrl`` lines keep 45% of the period inside the block after their 55%
+output delay (2.5 ns on IHP, 400 ps on ASAP7), so their port registers sit
+in the south band next to their pins. The hit flop, the arbiter state flop
+and the port register give 2 cycles from hit to pin, inside the bound of 4.
+
+Floorplan
+---------
+
+Both outlines are 1.6:1 with the long side south and are sized by the flow
+from the synthesized cell area, counted with every flop as its scan twin, at
+58% utilization. The derived outline for each kit, and the utilization
+measured after placement, are in ``runs/``.
+
+=====================  ==================  ===========================  ==================
+Band                   West                Centre                       East
+=====================  ==================  ===========================  ==================
+north (30%)            history, chain 0                                 history, chain 1
+middle                 chain 0 filter,     802.15.4 correlator and
+                       BLE branch          accumulators                 chain 1 filter
+south (pins)           register port and   ADC registers, both          arbiter, output
+                       register file       downconverters, clock entry  stream, test pins
+=====================  ==================  ===========================  ==================
+
+Samples enter at the west centre, go north through the filters into the
+histories and come back south through the branches to the arbiter and the
+output registers. Every pin is on the south edge, on a vertical layer, in the
+order of :doc:`interface`, placed by a script that reads that order from the
+port table. A partial placement blockage one pin-access depth deep runs
+along the south edge, so the multipliers and output registers do not crowd
+the pins. The flow places the units by connectivity, and the floorplan
+script reports where each unit landed against its band.
+
+Power grid and layers
+---------------------
+
+=====  =================  ============================================  ============
+Kit    Signal layers      Grid                                          Supply pins
+=====  =================  ============================================  ============
+IHP    Metal1 to Metal5   Metal1 followpins, Metal5 horizontal and      TopMetal1
+                          TopMetal1 vertical straps
+ASAP7  M1 to M7           M1 and M2 followpins, M8 horizontal and M9    M9
+                          vertical straps, via stacks with cut pitches
+                          that the deck accepts
+=====  =================  ============================================  ============
+
+TopMetal2 on IHP is left to the chip. The static IR-drop limit of 2% of each
+rail applies to this block alone. At chip level the block's share must be
+taken out of the chip's own budget, since the drops of the levels add.
+
+Scan
+----
+
+Full scan with 8 chains balanced to within one flop. Every plain flop is
+swapped for its scan twin in the floorplan hook (on IHP before the power
+grid), and the chains are stitched by location after global placement. The
+``cfg_clk`` flops form one segment at the head of chain 0, right after its
+``scan_in``, followed by a lockup latch that ``cfg_clk`` opens while low,
+into the ``clk`` flops: in shift mode the small ``cfg_clk`` tree arrives far
+earlier than the ``clk`` tree. The reset synchronizers' flops are left out,
+no chain ends on a synchronizer's first stage, and every chain ends on a
+``clk`` flop. ``scan_en`` drives every scan enable and every clock gate's
+test enable. ASAP7's scan flop has only QN, so its chains invert.
+
+Flat timing across a hierarchy does not apply, because the block is one flat
+level.
