@@ -1,0 +1,60 @@
+# Landfall-MPL: model, bench, hardening, views and sign-off
+
+PYTHON ?= python3
+SIGNOFF_OUT := build/signoff
+SIGNOFF_CORES ?= 6
+
+include flow/Makefile
+
+.PHONY: test ci model-test tables cases checks-selftest trial signoff
+
+test: ci
+
+# Model
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+tables:
+	$(PYTHON) -m model.gen_tables
+
+cases:
+	$(PYTHON) -m model.gen_cases
+
+# Per kit: bench and mutants from the sources alone, constraints and taps
+# and the floorplan and scan targets on the placed database, and the whole
+# sign-off on the final layout
+define kit_targets
+.PHONY: bench-$(1) early-$(1) floorplan-$(1) signoff-$(1)
+bench-$(1):
+	signoff run signoff/landfall_$(1).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/$(1)-bench
+
+early-$(1): flow-$(1)-gp
+	signoff run signoff/landfall_$(1).toml --early $(call flow_results,$(1))/3_3_place_gp.odb \
+	  --out $(SIGNOFF_OUT)/$(1)-early
+
+floorplan-$(1): flow-$(1)-gp
+	$(PYTHON) checks/floorplan.py $(1) $(call flow_results,$(1))/3_3_place_gp.odb
+
+signoff-$(1): flow-$(1)-final
+	signoff run signoff/landfall_$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)
+endef
+
+$(foreach kit,$(FLOW_KITS),$(eval $(call kit_targets,$(kit))))
+
+checks-selftest: flow-ihp-gp
+	bash checks/selftest.sh ihp $(call flow_results,ihp)/3_3_place_gp.odb
+
+# CI: both kits to global placement side by side, then the checks
+ci: model-test
+	$(MAKE) --no-print-directory -j 2 flow-ihp-gp flow-asap7-gp
+	$(MAKE) --no-print-directory early-ihp early-asap7 floorplan-ihp floorplan-asap7 checks-selftest
+	$(MAKE) --no-print-directory bench-ihp
+	$(MAKE) --no-print-directory bench-asap7
+
+# Trial: both kits through detailed placement
+trial:
+	$(MAKE) --no-print-directory -j 2 flow-ihp-dp flow-asap7-dp
+
+# Sign-off: both kits to GDS, then every check
+signoff: signoff-ihp signoff-asap7

@@ -1,0 +1,24 @@
+# Landfall-MPL on ASAP7 (ps, fF): functional clocks and the crossing between them
+
+# Core clock
+create_clock -name clk -period 888.9 [get_ports clk]
+set_clock_uncertainty -setup 26.7 [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]
+
+# Register port clock
+create_clock -name cfg_clk -period 20000.0 [get_ports cfg_clk]
+set_clock_uncertainty -setup 600.0 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks cfg_clk]
+
+# Register port crossing
+# cfg_clk is asynchronous to clk. The request and acknowledge levels cross
+# through two-flop synchronizers, and the held address, write data and read
+# data are sampled only after their level has crossed, so one core period
+# bounds every path between the two clocks.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# The clocks have no fixed phase, so a hold check between them means nothing.
+# The synchronizers and the held words stand in for it.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -1,0 +1,83 @@
+# Landfall-MPL on ASAP7
+
+export DESIGN_NAME = landfall_mpl
+export DESIGN_NICKNAME = landfall_asap7
+export PLATFORM = asap7
+
+LANDFALL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LANDFALL_ROOT
+export LANDFALL_SCRIPTS = $(LANDFALL_ROOT)/flow/scripts
+
+# Threads
+# Pinned, so that a rebuild places and routes exactly as before
+export NUM_CORES = 7
+
+# Design
+# The file list is the design's own, the kit's clock gate included
+LANDFALL_DESIGN = $(LANDFALL_ROOT)/designs/landfall_asap7.json
+export VERILOG_FILES = $(addprefix $(LANDFALL_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANDFALL_DESIGN)))
+export VERILOG_INCLUDE_DIRS = $(LANDFALL_ROOT)/rtl
+export SDC_FILE = $(LANDFALL_ROOT)/constraints/asap7/landfall_flow.sdc
+export LANDFALL_SDC = $(SDC_FILE)
+
+# Corners
+# Setup is repaired at the slow corner and hold at both. Synthesis maps
+# against the slow corner (the platform's default is the fast one).
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export HOLD_SLACK_MARGIN = 6
+
+# Cells
+# The first threshold named gives the flops and the clock buffers. SLVT is
+# held to at most 32% of the cells. Yosys maps every flop to DFFHQx4, which
+# has no scan twin, and the platform sets this list with '=', so it is
+# overridden here.
+export ASAP7_USE_VT = LVT RVT SLVT
+export LANDFALL_SLVT_SHARE = 32
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQx4_*
+
+# Synthesis
+# The area script of ABC maps for delay. With no adder map and -noabc the
+# adders stay the fast ones of the coarse map instead of full-adder chains.
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# Floorplan
+# The core holds the synthesized cells, scan flops counted, at 58%, and is
+# 1.6 times as wide as high. The keep-out along the pins is ten rows (2.7 um)
+# deep.
+export PRE_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/floorplan.tcl
+export LANDFALL_UTILIZATION = 58
+export LANDFALL_ASPECT = 1.6
+export LANDFALL_MARGIN_ROWS = 4
+export LANDFALL_PIN_LAYER = M5
+export LANDFALL_PIN_ACCESS_ROWS = 10
+
+# Power grid
+export PDN_TCL = $(LANDFALL_SCRIPTS)/pdn_asap7.tcl
+
+# Parasitics
+# The platform estimates clock wires at 51 ohm/um, where the tree's M5 has 19
+export LAYER_PARASITICS_FILE = $(LANDFALL_SCRIPTS)/rc_asap7.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(LANDFALL_SCRIPTS)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(LANDFALL_SCRIPTS)/detail_place.tcl
+export LANDFALL_SCAN_CHAINS = 8
+export PLACE_DENSITY_LB_ADDON = 0.2
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANDFALL_SCRIPTS)/post_cts.tcl
+
+# Routing
+# Signals stay on M7 and below, under the grid's M8 and M9. M1 serves the
+# cells' pins and rails only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

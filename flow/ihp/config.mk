@@ -1,0 +1,81 @@
+# Landfall-MPL on IHP SG13G2
+
+export DESIGN_NAME = landfall_mpl
+export DESIGN_NICKNAME = landfall_ihp
+export PLATFORM = ihp-sg13g2
+
+LANDFALL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LANDFALL_ROOT
+export LANDFALL_SCRIPTS = $(LANDFALL_ROOT)/flow/scripts
+
+# Threads
+# Pinned, so that a rebuild places and routes exactly as before
+export NUM_CORES = 7
+
+# Design
+# The file list is the design's own, the kit's clock gate included
+LANDFALL_DESIGN = $(LANDFALL_ROOT)/designs/landfall_ihp.json
+export VERILOG_FILES = $(addprefix $(LANDFALL_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANDFALL_DESIGN)))
+export VERILOG_INCLUDE_DIRS = $(LANDFALL_ROOT)/rtl
+export SDC_FILE = $(LANDFALL_ROOT)/constraints/ihp/landfall_flow.sdc
+export LANDFALL_SDC = $(SDC_FILE)
+
+# Corners
+# Setup is repaired at the slow corner and hold at both. Synthesis maps
+# against the slow corner, where setup is judged.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export HOLD_SLACK_MARGIN = 0.03
+
+# Synthesis
+# The area script of ABC maps for delay, and -noabc keeps the fast adders of
+# the coarse map. ABC's buffers are removed at the floorplan, since the
+# placement-aware repair buffers again.
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 5556
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The core holds the synthesized cells at 58%, with their scan flops and the
+# buffers and ties that the fanout limit brings, and is 1.6 times as wide as
+# high. The keep-out along the pins is three rows (11.3 um) deep.
+export PRE_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/floorplan.tcl
+export LANDFALL_UTILIZATION = 58
+export LANDFALL_ASPECT = 1.6
+export LANDFALL_MARGIN_ROWS = 2
+export LANDFALL_PIN_LAYER = Metal4
+export LANDFALL_PIN_ACCESS_ROWS = 3
+export MAKE_TRACKS = $(LANDFALL_SCRIPTS)/tracks_ihp.tcl
+
+# Fanout limit
+# Liberty's limit of 8 loads a pin, which the outline allows for in buffers
+# and ties. The floorplan lets the flops share their ties up to it.
+export LANDFALL_MAX_FANOUT = 8
+export LANDFALL_FANOUT_BUFFER = sg13g2_buf_1
+
+# Power grid
+export PDN_TCL = $(LANDFALL_SCRIPTS)/pdn_ihp.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(LANDFALL_SCRIPTS)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(LANDFALL_SCRIPTS)/detail_place.tcl
+export LANDFALL_SCAN_CHAINS = 8
+export PLACE_DENSITY_LB_ADDON = 0.2
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree too: leaf clusters of 8 at most,
+# and buffers along the trunk every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANDFALL_SCRIPTS)/post_cts.tcl
+
+# Routing
+# Signals stay on Metal5 and below, under the grid's TopMetal1. Metal1 serves
+# the cells' pins and rails only.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(LANDFALL_SCRIPTS)/global_route_ihp.tcl
