@@ -28,10 +28,16 @@ def finish():
 
 def main():
     design_path = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "designs", "landfall_ihp.json")
-    with open(design_path) as design_file:
-        design = json.load(design_file)
-    files = [os.path.join(ROOT, f) for f in design["files"]]
-    includes = [f"-I{os.path.join(ROOT, folder)}" for folder in design.get("inc", [])]
+    # A synthesized IHP netlist stands in for the RTL, whose generated tables
+    # package uses array parameters that Icarus 13 does not read
+    if design_path.endswith(".v"):
+        files = [design_path]
+        includes = []
+    else:
+        with open(design_path) as design_file:
+            design = json.load(design_file)
+        files = [os.path.join(ROOT, f) for f in design["files"]]
+        includes = [f"-I{os.path.join(ROOT, folder)}" for folder in design.get("inc", [])]
     models = [os.path.join(CELLS, "sg13g2_stdcell.v"), os.path.join(CELLS, "sg13g2_udp.v")]
 
     with tempfile.TemporaryDirectory() as folder:
