@@ -40,6 +40,35 @@ for case in pin_swap:"FAIL pin order" scan_cut:"FAIL scan chains"; do
   fi
 done
 
+# Scan shift, on the netlist of a placed database with two chains broken
+replay() {
+  cat "$2"
+  return "$1"
+}
+if [[ -z $placed || ! -f $placed ]]; then
+  echo "FAIL scan_shift: no placed database given (selftest.sh ihp|asap7 PLACED.odb)"
+  failed=$((failed + 1))
+elif ! PLACED=$placed BROKEN=$work/scan_faults.v openroad -exit -no_init tests/cases/scan_shift_faults.tcl >"$work/scan_faults.log" 2>&1; then
+  echo "FAIL scan_shift: tests/cases/scan_shift_faults.tcl did not run: $(tail -n 1 "$work/scan_faults.log")"
+  failed=$((failed + 1))
+else
+  python3 checks/scan_shift.py "$kit" "$work/scan_faults.v" >"$work/scan_shift.out" 2>&1
+  status=$?
+  expect "scan_shift cut" "FAIL chain 2: breaks" replay $status "$work/scan_shift.out"
+  expect "scan_shift gate shut" "FAIL chain 5: the walking one never" replay $status "$work/scan_shift.out"
+fi
+
+# Power, on a copy of a placed database with flops toggling on the free clock
+if [[ -z $placed || ! -f $placed ]]; then
+  echo "FAIL power: no placed database given (selftest.sh ihp|asap7 PLACED.odb)"
+  failed=$((failed + 1))
+elif ! PLACED=$placed BROKEN=$work/toggles.odb openroad -exit -no_init tests/cases/power_free_toggles.tcl >"$work/toggles.log" 2>&1; then
+  echo "FAIL power: tests/cases/power_free_toggles.tcl did not run: $(tail -n 1 "$work/toggles.log")"
+  failed=$((failed + 1))
+else
+  expect "power idle share" "FAIL idle / workload" python3 checks/power.py "$kit" "$work/toggles.odb" --work "$work/power"
+fi
+
 # Four-state simulation of a top with unreset outputs
 expect "four_state unreset" "FAIL cfg_ack known" python3 checks/four_state.py tests/cases/four_state_unreset.json
 expect "four_state unknown data" "FAIL out_data known" python3 checks/four_state.py tests/cases/four_state_unreset.json

@@ -1,4 +1,4 @@
-# Copy of a placed database with 256 flops toggling on the free-running clock,
+# Copy of a placed database with 1024 flops toggling on the free-running clock,
 # which load idle power as an ungated unit would
 read_db $::env(PLACED)
 set block [ord::get_db_block]
@@ -34,7 +34,7 @@ if {$flop_master eq "sg13g2_dfrbpq_1"} {
   [[add sg13g2_tiehi idle_load_tie] findITerm L_HI] connect $high
 }
 
-for {set n 0} {$n < 256} {incr n} {
+for {set n 0} {$n < 1024} {incr n} {
   set flop [add $flop_master "idle_load_flop_$n"]
   set inverter [add $inverter_master "idle_load_inverter_$n"]
   set q [odb::dbNet_create $block "idle_load_${n}_q"]
@@ -54,5 +54,5 @@ for {set n 0} {$n < 256} {incr n} {
     [$flop findITerm RESET_B] connect $high
   }
 }
-puts "Added 256 toggling flops on clk"
+puts "Added 1024 toggling flops on clk"
 write_db $::env(BROKEN)
