@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 6
 
 include flow/Makefile
 
-.PHONY: test ci model-test tables cases checks-selftest four-state trial signoff
+.PHONY: test ci model-test tables cases checks-selftest four-state slvt trial signoff
 
 test: ci
 
@@ -46,13 +46,17 @@ $(foreach kit,$(FLOW_KITS),$(eval $(call kit_targets,$(kit))))
 four-state: flow-ihp-synth
 	$(PYTHON) checks/four_state.py $(call flow_results,ihp)/1_2_yosys.v
 
-checks-selftest: flow-ihp-gp
-	bash checks/selftest.sh ihp $(call flow_results,ihp)/3_3_place_gp.odb
+# SLVT share of the placed ASAP7 database
+slvt: flow-asap7-gp
+	$(PYTHON) checks/slvt.py $(call flow_results,asap7)/3_3_place_gp.odb
+
+checks-selftest: flow-ihp-gp flow-asap7-gp
+	bash checks/selftest.sh ihp $(call flow_results,ihp)/3_3_place_gp.odb $(call flow_results,asap7)/3_3_place_gp.odb
 
 # CI: both kits to global placement side by side, then the checks
 ci: model-test
 	$(MAKE) --no-print-directory -j 2 flow-ihp-gp flow-asap7-gp
-	$(MAKE) --no-print-directory early-ihp early-asap7 floorplan-ihp floorplan-asap7 four-state checks-selftest
+	$(MAKE) --no-print-directory early-ihp early-asap7 floorplan-ihp floorplan-asap7 four-state slvt checks-selftest
 	$(MAKE) --no-print-directory bench-ihp
 	$(MAKE) --no-print-directory bench-asap7
 

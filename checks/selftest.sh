@@ -3,6 +3,7 @@
 cd "$(dirname "$0")/.." || exit 1
 kit=$1
 placed=$2
+placed_asap7=$3
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
@@ -76,6 +77,17 @@ expect "four_state unknown data" "FAIL out_data known" python3 checks/four_state
 # Gating, on a netlist with ungated flops and RTL without isolation
 expect "gating share" "FAIL gated flops" python3 checks/gating.py ihp tests/cases/gating_ungated.v --rtl tests/cases/isolation_missing
 expect "gating isolation" "FAIL isolation" python3 checks/gating.py ihp tests/cases/gating_ungated.v --rtl tests/cases/isolation_missing
+
+# SLVT share, on a copy of a placed ASAP7 database with every RVT cell made SLVT
+if [[ -z $placed_asap7 || ! -f $placed_asap7 ]]; then
+  echo "FAIL slvt: no placed ASAP7 database given (selftest.sh KIT PLACED.odb ASAP7_PLACED.odb)"
+  failed=$((failed + 1))
+elif ! PLACED=$placed_asap7 BROKEN=$work/slvt.odb openroad -exit -no_init tests/cases/slvt_all.tcl >"$work/slvt.log" 2>&1; then
+  echo "FAIL slvt: tests/cases/slvt_all.tcl did not run: $(tail -n 1 "$work/slvt.log")"
+  failed=$((failed + 1))
+else
+  expect "slvt share" "FAIL slvt share" python3 checks/slvt.py "$work/slvt.odb"
+fi
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -1,0 +1,13 @@
+# Copy of a placed ASAP7 database with every RVT cell swapped for its SLVT twin
+read_db $::env(PLACED)
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_R$} $name {_SL} twin]} {
+    set master [$db findMaster $twin]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+    }
+  }
+}
+write_db $::env(BROKEN)
