@@ -5,8 +5,9 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 6
 
 include flow/Makefile
+include flow/views.mk
 
-.PHONY: test ci model-test tables cases checks-selftest four-state slvt trial signoff
+.PHONY: test ci model-test tables cases checks-selftest four-state slvt trial signoff views
 
 test: ci
 
@@ -64,5 +65,7 @@ ci: model-test
 trial:
 	$(MAKE) --no-print-directory -j 2 flow-ihp-dp flow-asap7-dp
 
-# Sign-off: both kits to GDS, then every check
+# Sign-off: both kits to GDS, then every check; hand-off views
 signoff: signoff-ihp signoff-asap7
+
+views: views-ihp views-asap7

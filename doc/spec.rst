@@ -348,3 +348,36 @@ entry. Every gate enable is ORed with a registered local copy of its unit's
 reset. The inputs of every multiplier, correlator and popcount tree pass an
 AND gate (``lf_isolate``) that holds them at 0 while their stage has no valid
 data or their chain is disabled.
+
+Limits of the detectors
+-----------------------
+
+These figures come from the model's detection tests and its case generator,
+with the amplitudes of the bench cases (BLE 180 and 802.15.4 250 at the ADC,
+noise sigma 8).
+
+- The BLE sync score of a clean frame is 160 at no carrier offset, 145 to
+  148 at 100 kHz and 136 to 139 at 150 kHz, over the four timing phases.
+  Noise with an 802.15.4 interferer stayed below 110 in 50,000 samples. The
+  reset value of the sync threshold (136) keeps frames to about 125 kHz.
+  Frames at 150 kHz, which BLE allows, fail their header check whatever the
+  threshold, because the sign discriminator at 4 samples per symbol slices
+  them wrongly.
+- The preamble score reaches 28 or more on noise three or four times in
+  50,000 samples, so ``hold_ble`` rises falsely for 32 us every 3 to 4 ms at
+  the reset threshold of 28. A threshold of 30 never rose on noise.
+- The 802.15.4 accumulator settles at about 8 times the correlator peak (217,
+  349 and 485 at amplitudes 150, 250 and 350), and noise holds it near 380.
+  With ``ZB_LOCK`` at its reset value of 1000 every trial at amplitudes 250
+  and 300 locked in time, from 0 to 200 kHz each way with the first symbol
+  lost. At amplitude 150 and 200 kHz lock comes too late for the SFD.
+- Lock is taken at the first phase that crosses the threshold, which can be
+  one sample (half a chip) early. At amplitude 400 and 150 kHz or more the
+  despreader then reads the SFD's 7 as 4 and the frame is lost.
+- The quantizer rounds towards minus infinity, so noise sits half a step low,
+  which raises the noise floor of the correlator a little.
+- A held hit survives a failed check only if its sample is at most
+  ``HISTORY_DEPTH - 2`` samples old, so with the loser stopping
+  ``HISTORY_DEPTH - 8`` samples before the check, only hits made in the last
+  few samples before the stop can be replayed. Older ones are dropped and the
+  loser restarts on live samples.
