@@ -79,3 +79,7 @@ export POST_CTS_TCL = $(LANDFALL_SCRIPTS)/post_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(LANDFALL_SCRIPTS)/global_route_ihp.tcl
+
+# Fill
+# Plain fill cells only. The kit's decap cells break M1.b beside routed wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -30,9 +30,11 @@ pdngen -reset
 
 # Metal1 rails
 # The rails reach the same TopMetal1 straps through via stacks. The flow runs
-# pdngen on this grid.
+# pdngen on this grid. Its straps run to the die edge: ended at the core,
+# they stop on the centre line of the outer rails, and pdngen leaves those
+# two VSS rails without stacks, so the first and last rows are off VSS.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name rails -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid rails -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid rails -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset 25.2
+add_pdn_stripe -grid rails -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset 25.2 -extend_to_boundary
 add_pdn_connect -grid rails -layers {Metal1 TopMetal1}
