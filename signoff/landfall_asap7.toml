@@ -49,3 +49,41 @@ reason = "request and acknowledge levels of the four-phase register port, one tw
 scheme = "qualified"
 from = ["u_cfg_port.acc_we", "u_cfg_port.acc_addr", "u_cfg_port.acc_wdata", "u_regfile.acc_rdata"]
 reason = "held request word and read data, loaded before the level that announces them and sampled only after that level has crossed"
+
+# Supply feed
+# The chip joins the block's grid at its M9 pins. Each strap is fed at its
+# two ends only, at the south and north edges, which is the longest path from
+# the chip to a cell, not over the whole length of every strap.
+[power]
+sources.VDD = [
+  ["M9", 8.58, 2.0], ["M9", 8.58, 88.5],
+  ["M9", 18.58, 2.0], ["M9", 18.58, 88.5],
+  ["M9", 28.58, 2.0], ["M9", 28.58, 88.5],
+  ["M9", 38.58, 2.0], ["M9", 38.58, 88.5],
+  ["M9", 48.58, 2.0], ["M9", 48.58, 88.5],
+  ["M9", 58.58, 2.0], ["M9", 58.58, 88.5],
+  ["M9", 68.58, 2.0], ["M9", 68.58, 88.5],
+  ["M9", 78.58, 2.0], ["M9", 78.58, 88.5],
+  ["M9", 88.58, 2.0], ["M9", 88.58, 88.5],
+  ["M9", 98.58, 2.0], ["M9", 98.58, 88.5],
+  ["M9", 108.58, 2.0], ["M9", 108.58, 88.5],
+  ["M9", 118.58, 2.0], ["M9", 118.58, 88.5],
+  ["M9", 128.58, 2.0], ["M9", 128.58, 88.5],
+  ["M9", 138.58, 2.0], ["M9", 138.58, 88.5],
+]
+sources.VSS = [
+  ["M9", 3.58, 2.0], ["M9", 3.58, 88.5],
+  ["M9", 13.58, 2.0], ["M9", 13.58, 88.5],
+  ["M9", 23.58, 2.0], ["M9", 23.58, 88.5],
+  ["M9", 33.58, 2.0], ["M9", 33.58, 88.5],
+  ["M9", 43.58, 2.0], ["M9", 43.58, 88.5],
+  ["M9", 53.58, 2.0], ["M9", 53.58, 88.5],
+  ["M9", 63.58, 2.0], ["M9", 63.58, 88.5],
+  ["M9", 73.58, 2.0], ["M9", 73.58, 88.5],
+  ["M9", 83.58, 2.0], ["M9", 83.58, 88.5],
+  ["M9", 93.58, 2.0], ["M9", 93.58, 88.5],
+  ["M9", 103.58, 2.0], ["M9", 103.58, 88.5],
+  ["M9", 113.58, 2.0], ["M9", 113.58, 88.5],
+  ["M9", 123.58, 2.0], ["M9", 123.58, 88.5],
+  ["M9", 133.58, 2.0], ["M9", 133.58, 88.5],
+]

@@ -73,11 +73,14 @@ export LANDFALL_SCAN_CHAINS = 8
 export PLACE_DENSITY_LB_ADDON = 0.2
 
 # Clock tree
+# Each repair may swap cells to SLVT, so the share is checked after each.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(LANDFALL_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(LANDFALL_SCRIPTS)/post_cts_asap7.tcl
 
 # Routing
 # Signals stay on M7 and below, under the grid's M8 and M9. M1 serves the
 # cells' pins and rails only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(LANDFALL_SCRIPTS)/global_route_asap7.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LANDFALL_SCRIPTS)/vt_share_asap7.tcl
