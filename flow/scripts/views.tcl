@@ -8,7 +8,8 @@ foreach library $::env(VIEW_LIBS) {
 # Timing model
 # The views SDC leaves out the ports' driving cells, since write_timing_model
 # would count the clock port's driver into every arc.
-set ::landfall_views 1
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
