@@ -97,3 +97,8 @@ figure does not exist at that stage.
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.
+
+Pictures: ``ihp/layout.png`` is the IHP first pass after detailed routing,
+``asap7/placed.png`` the ASAP7 first pass after detailed placement (KLayout
+from the placed DEF, with the M8 and M9 straps over the rows), and
+``asap7/congestion.png`` the ASAP7 run 1 global route.
