@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. Each finding below was
-shown with a failing case. The table gives the fix that the plan now carries
-and the test or run that covers it. A cover marked *open* has not run yet.
+shown with a failing case. The table gives the fix that the plan now carries,
+the test or run that covers it, and that cover's last result.
 
 .. list-table::
    :header-rows: 1
@@ -22,9 +22,10 @@ and the test or run that covers it. A cover marked *open* has not run yet.
      - high
      - ``BLE_CHAN`` register and a 7-bit de-whitening register on the sliced
        header bits, in RTL and model.
-     - Bench runs on channels 37, 38, 39 and a data channel with frames
-       whitened by the model's own transmitter. Model test of the whitening
-       sequence.
+     - Bench runs on channels 37, 38, 39 and 10 with frames whitened by the
+       model's own transmitter: pass. Model test of the whitening sequence
+       against its register definition (not against published figures):
+       pass.
    * - DR-2
      - One 64-sample coherent sum loses its peak under carrier offset: at
        50 kHz the preamble peak falls from 640 to 134 and the SFD decodes
@@ -32,8 +33,8 @@ and the test or run that covers it. A cover marked *open* has not run yet.
      - high
      - Eight segments of 8 samples, each with its own magnitude, summed.
        Rotation by one segment keeps the despreading scheme.
-     - Model detection test at 0, 100 and 200 kHz each way. Bench frame at
-       150 kHz.
+     - Model detection test at 0, 100 and 200 kHz each way: pass. Bench
+       frames at 0 and 150 kHz: pass.
    * - DR-3
      - The loser was stopped at commit and cleared on a failed check, so an
        802.15.4 preamble under a false BLE hit, or a BLE frame under a failed
@@ -42,15 +43,15 @@ and the test or run that covers it. A cover marked *open* has not run yet.
      - The loser runs until the winner's check is due within
        ``HISTORY_DEPTH - 8`` samples, then holds state and read position,
        and resumes from them on a failure. A hit it made is held.
-     - Bench runs ``replay_zb`` and ``replay_ble``. Model tests at depth 48
-       and 64.
+     - Bench runs ``replay_zb``, ``replay_ble``, ``replay_held`` and
+       ``replay_limit``: pass. Model tests at depth 48 and 64: pass.
    * - DR-4
      - An eight-symbol block sum that starts on the second preamble symbol
        ends after the SFD's first symbol, so the SFD is never seen.
      - high
      - A leaky accumulator per phase (``acc - acc/8 + magnitude``), lock
        tested on every sample, SFD searched from the next symbol boundary.
-     - Bench frame whose first preamble symbol is noise.
+     - Bench frame whose first preamble symbol is noise: pass.
    * - DR-5
      - From a random start with ``adc_valid`` low, a clock gate that starts
        shut stays shut through a synchronous reset, so the phase and the hit
@@ -58,8 +59,9 @@ and the test or run that covers it. A cover marked *open* has not run yet.
      - high
      - A registered local reset is ORed into every gate enable, the reset
        must last 8 cycles, and each data store has a reset fill count.
-     - Sign-off's gate-level runs from random starts and all ones, the
-       four-state simulation, and the bench's reset run.
+     - Bench reset run: pass. Four-state simulation of the synthesized IHP
+       netlist: pass. Sign-off's gate-level runs from random starts: not
+       finished yet.
    * - DR-6
      - In shift mode the small ``cfg_clk`` tree arrives 240 ps (ASAP7) to
        1 ns (IHP fast) before the ``clk`` tree, so a ``cfg_clk`` flop
@@ -68,8 +70,10 @@ and the test or run that covers it. A cover marked *open* has not run yet.
      - The ``cfg_clk`` flops form one segment at the head of one chain, then
        a lockup latch clocked by ``cfg_clk`` into the ``clk`` flops. Every
        chain ends on a ``clk`` flop.
-     - Sign-off's shift-mode hold at the fast corner on both kits, and the
-       scan shift simulation through every chain (open).
+     - Scan shift simulation through every chain of both placed databases:
+       pass. Sign-off's shift-mode hold on IHP: fails by up to 0.87 ns at
+       the fast corner between ``cfg_clk`` and ``clk`` registers, which the
+       flow does not time together (pending).
    * - DR-7
      - 18 gate levels per stage do not fit 645 ps (ASAP7) or 4.0 ns (IHP) of
        logic. The BLE popcount's second stage took 6.0 ns and 1,020 ps.
@@ -77,7 +81,9 @@ and the test or run that covers it. A cover marked *open* has not run yet.
      - About 10 XOR-class levels, or 5 adder levels on IHP, per stage. Trees
        in three stages, the rotation table registered ahead of the partial
        products.
-     - Placed timing at the slow corner of both kits within 5% of the period.
+     - Placed timing at the slow corner: ASAP7 met, IHP -0.645 ns on a
+       clock-entry enable before the tree, met after it. Routed IHP: -0.117 ns
+       in a history read multiplexer (pending).
    * - DR-8
      - The planned stores need 6,042 flops, which on IHP cost 427,500 um2 as
        scan flops with reset ties, so the planned 1,390 x 870 um core is too
@@ -85,8 +91,8 @@ and the test or run that covers it. A cover marked *open* has not run yet.
      - high
      - Outline sized from the area of the first synthesis, each history in
        half of the north band, ties shared.
-     - The first synthesis's area, and the floorplan check of utilization in
-       CI.
+     - Outline from the first synthesis's area; floorplan check in CI: 58.0%
+       (IHP) and 59.1% (ASAP7) after placement.
    * - DR-9
      - Unit gates at the root took their enables from flops across the die.
        On IHP the history gate's enable returns about 1.25 mm and meets its
@@ -94,19 +100,19 @@ and the test or run that covers it. A cover marked *open* has not run yet.
      - medium
      - The unit gates and their enable registers sit at the clock entry, and
        each unit's valid copies sit behind its unit gate.
-     - Gating checks in placed and signed-off timing, and the idle and
-       one-listener power measurements (open).
+     - Gating checks in IHP sign-off timing: pass. Idle power 3.8% (IHP) and
+       5.2% (ASAP7) of the workload on the trial placements.
    * - DR-10
      - ``hold_ble`` had no detector behind it, so hold could never rise
        before commit.
      - medium
      - A second popcount over the newest 32 bits against the preamble, with
        its own threshold, holding until the hit or for 128 samples.
-     - Bench run ``hold_ble``.
+     - Bench run ``hold_ble``: pass.
    * - DR-11
      - The pin order inside groups differed from the requirements.
      - low
      - The pin table follows the requirements' order in each group, bit 0 at
        the west end.
      - The floorplan check in CI, which reads pin order from the placed
-       database.
+       database: pass on both kits.
