@@ -94,6 +94,13 @@ figure does not exist at that stage.
      - .
      - .
      - .
+   * - ASAP7 run 2, global route (M2 usage 63.6%)
+     - +8.1 ps
+     - 0
+     - .
+     - 0
+     - .
+     - 8,563 um2, 69%
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.
