@@ -57,8 +57,8 @@ figure does not exist at that stage.
      - -0.657 ns
      - -0.036 ns (func), -1.79 ns (shift)
      - .
-     - router 0
-     - 65%
+     - 0 (router and KLayout deck)
+     - 1,167,245 um2, 65.4%
    * - ASAP7 run 1, clock tree (``asap7_first_pass``)
      - -40.6 ps
      - -40.6 ps

@@ -18,8 +18,10 @@ hardened from the same RTL on IHP SG13G2 at 180 MHz and on ASAP7 at
 
 The design is not signed off. The RTL, model and bench are complete at full
 size, and both kits run from synthesis through global placement in CI. IHP
-SG13G2 has been taken to GDS once and through a whole sign-off run, which
-left the misses listed in `signoff/pending`. ASAP7 has reached global
+SG13G2 has been taken to GDS once and through a whole sign-off run: 23
+checks pass, among them DRC, LVS, equivalence, gate-level simulation,
+crossings, power and antennas, and grid, IR drop, slack, clocks, electrical
+and record fail, each with its row in `signoff/pending`. ASAP7 has reached global
 route, and its detailed route is being reworked. The RTL is not frozen yet.
 
 | Target | Specification | Measured | Run |
@@ -33,14 +35,15 @@ route, and its detailed route is being reworked. The RTL is not frozen yet.
 | Utilization and outline | 58% on 1.6:1, long side south | IHP 58.0% placed, 65% routed; ASAP7 59.1% placed; 1.6:1 | trials; IHP first pass |
 | Signal layers | IHP Metal1 to Metal5; ASAP7 M1 to M7 | IHP: routing check passes; ASAP7 not routed | IHP first pass, sign-off |
 | SLVT share, ASAP7 | at most 32% | 15.1% after global route | ASAP7 run 1 |
-| Static IR drop | 2% per rail | not yet measured | |
+| Static IR drop | 2% per rail | IHP VDD 0.41%; VSS not judged (grid in two pieces); ASAP7 not routed | IHP first pass, sign-off |
 | Idle power | at most 15% of full load | IHP 3.8%, ASAP7 5.2% (placement wires) | `checks/power.py` on the trial placements |
 | One listener | at most 60% of full load | IHP 52.0%, ASAP7 49.9% (placement wires) | `checks/power.py` on the trial placements |
 | Flops behind clock gates | at least 92% | 99.2% on both kits | `checks/gating.py` on the synthesized netlists |
 | Operand isolation | every multiplier and tree | 10 of 10 sites | `checks/gating.py` |
 | Scan | 8 balanced chains | 1,235 to 1,236 flops; all 8 shift intact | floorplan and scan-shift checks, placed databases |
 | Cells | about 29,000 (IHP), 46,000 (ASAP7) | 47,501 and 46,213 logic cells at depth 64 | `runs/history_depth.rst` |
-| DRC and LVS, IHP | clean, no waiver | LVS passes; DRC not finished | IHP first pass, sign-off |
+| DRC and LVS, IHP | clean, no waiver | DRC 0 markers, LVS passes | IHP first pass, sign-off |
+| Full-load power, IHP | measured at the typical corner | 31.5 mW on the workload (sign-off's power check) | IHP first pass, sign-off |
 
 The cell estimate for IHP was not met: the kit has no full-adder cell and
 synthesis maps for speed, so the same RTL takes 1.6 times the estimate on
@@ -63,6 +66,11 @@ These rows stand in `signoff/pending`, each with its figure and cause:
   inputs.
 - `landfall_ihp:slack:hold/shift/*`: up to -1.79 ns between `cfg_clk` and
   `clk` registers, which the flow's SDC does not time together.
+- `landfall_ihp:ir:drop/VSS`: not judged while VSS is in two pieces; VDD
+  drops 0.41%.
+- `landfall_ihp:clocks:port_skew/func/slow_1p08V_125C/clk`: 0.334 ns
+  against 0.3 ns at one output port register.
+- `landfall_ihp:record`: no recorded figures yet.
 - `landfall_asap7:*`: no routed database yet.
 
 No row is a fault of the `signoff` command.
