@@ -101,6 +101,13 @@ figure does not exist at that stage.
      - 0
      - .
      - 8,563 um2, 69%
+   * - ASAP7 run 2, detailed route, stopped by the session's end
+     - .
+     - .
+     - .
+     - .
+     - 11,755 after pass 1
+     - .
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.

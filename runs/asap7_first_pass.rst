@@ -190,3 +190,17 @@ sign-off checks that read only the RTL and the bench passed (lock, design,
 bench, coverage, mutants), and the early run on run 1's global-route
 database passed lock, placement, sdc, constrained and exceptions with the
 new constraint.
+
+Run 2: detailed route
+---------------------
+
+With the new layer adjustments, global route of run 2 had no overflow, a
+worst setup slack of +8.1 ps and 63.6% usage on M2, for 8,563 um2 of cells
+(69%). Its detailed route ended the first pass with fewer markers than run
+1, and was stopped by the end of the session in its second pass::
+
+  [INFO DRT-0199]   Number of violations = 11755.      (run 1: 15805)
+
+The next run starts from this global route and watches whether the second
+and third passes converge before changing the adjustments again.
+
