@@ -25,7 +25,7 @@ cases:
 # and the floorplan and scan targets on the placed database, and the whole
 # sign-off on the final layout
 define kit_targets
-.PHONY: bench-$(1) early-$(1) floorplan-$(1) signoff-$(1)
+.PHONY: bench-$(1) early-$(1) floorplan-$(1) signoff-$(1) final-checks-$(1)
 bench-$(1):
 	signoff run signoff/landfall_$(1).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/$(1)-bench
@@ -39,6 +39,14 @@ floorplan-$(1): flow-$(1)-gp
 
 signoff-$(1): flow-$(1)-final
 	signoff run signoff/landfall_$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)
+	$(MAKE) --no-print-directory final-checks-$(1)
+
+# The project's own checks on the final layout
+final-checks-$(1): flow-$(1)-final
+	$(PYTHON) checks/floorplan.py --final $(1) $(call flow_results,$(1))/6_final.odb
+	$(PYTHON) checks/scan_shift.py $(1) $(call flow_results,$(1))/6_final.v --work $(SIGNOFF_OUT)/$(1)-scan
+	$(PYTHON) checks/gating.py $(1) $(call flow_results,$(1))/6_final.v
+	$(PYTHON) checks/power.py $(1) $(call flow_results,$(1))/6_final.odb --work $(SIGNOFF_OUT)/$(1)-power
 endef
 
 $(foreach kit,$(FLOW_KITS),$(eval $(call kit_targets,$(kit))))
@@ -47,9 +55,14 @@ $(foreach kit,$(FLOW_KITS),$(eval $(call kit_targets,$(kit))))
 four-state: flow-ihp-synth
 	$(PYTHON) checks/four_state.py $(call flow_results,ihp)/1_2_yosys.v
 
-# SLVT share of the placed ASAP7 database
+# SLVT share of the placed ASAP7 database, and of the final one
 slvt: flow-asap7-gp
 	$(PYTHON) checks/slvt.py $(call flow_results,asap7)/3_3_place_gp.odb
+
+final-checks-asap7: slvt-final
+.PHONY: slvt-final
+slvt-final: flow-asap7-final
+	$(PYTHON) checks/slvt.py $(call flow_results,asap7)/6_final.odb
 
 checks-selftest: flow-ihp-gp flow-asap7-gp
 	bash checks/selftest.sh ihp $(call flow_results,ihp)/3_3_place_gp.odb $(call flow_results,asap7)/3_3_place_gp.odb

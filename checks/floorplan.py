@@ -13,8 +13,9 @@ import liberty
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Targets
-# Placement adds repair buffers to the synthesized cells that sized the
-# outline, so the placed utilization may stand a little off 58%.
+# Utilization is the final layout's. The clock tree, hold buffers and repair
+# add LANDFALL_GROWTH percent of cell area after placement, so the placed
+# design is held to 58% less that growth.
 UTILIZATION = 58.0
 UTILIZATION_BAND = 3.0
 ASPECT = 1.6
@@ -279,10 +280,12 @@ def check_scan(netlist, facts):
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in SIGNAL_LAYERS:
-        print("usage: floorplan.py ihp|asap7 PLACED.odb")
+    final = "--final" in sys.argv[1:]
+    arguments = [a for a in sys.argv[1:] if a != "--final"]
+    if len(arguments) != 2 or arguments[0] not in SIGNAL_LAYERS:
+        print("usage: floorplan.py [--final] ihp|asap7 PLACED.odb")
         sys.exit(1)
-    kit, path = sys.argv[1:]
+    kit, path = arguments
     config = settings(kit)
     facts = read_database(path)
     cells = liberty.read(kit)
@@ -309,8 +312,11 @@ def main():
         if master["type"].startswith("CORE") and master["type"] != "CORE_SPACER" and "decap" not in name and "fill" not in name:
             area += master["area"]
     utilization = 100.0 * area / ((x1 - x0) * (y1 - y0))
-    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_BAND,
-           f"{utilization:.1f}% of the core (band {UTILIZATION - UTILIZATION_BAND:g}% to {UTILIZATION + UTILIZATION_BAND:g}%)")
+    growth = float(config.get("LANDFALL_GROWTH", "nan"))
+    target = UTILIZATION if final else UTILIZATION / (1 + growth / 100)
+    stage = "final" if final else f"placed, {growth:g}% growth to come"
+    report("utilization", abs(utilization - target) <= UTILIZATION_BAND,
+           f"{utilization:.1f}% of the core ({stage}, band {target - UTILIZATION_BAND:.1f}% to {target + UTILIZATION_BAND:.1f}%)")
 
     # Outline
     dx0, dy0, dx1, dy1 = facts["die"]
@@ -342,10 +348,13 @@ def main():
     report("pin layer", vertical and bool(pin_layers), f"{', '.join(pin_layers)}, vertical signal layers wanted")
 
     # South keep-out
-    south = [b for b in facts["blockages"] if 0 < b[4] < 100 and b[0] <= x0 and b[2] >= x1 and b[1] <= y0 < b[3]]
-    report("south keep-out", bool(south),
-           f"{(south[0][3] - y0) / dbu:.2f} um deep at {south[0][4]:g}% density across the core" if south else
-           "no partial placement blockage spans the core along its south edge")
+    # The flow drops placement blockages once cells are placed, so the final
+    # layout no longer shows it.
+    if not final:
+        south = [b for b in facts["blockages"] if 0 < b[4] < 100 and b[0] <= x0 and b[2] >= x1 and b[1] <= y0 < b[3]]
+        report("south keep-out", bool(south),
+               f"{(south[0][3] - y0) / dbu:.2f} um deep at {south[0][4]:g}% density across the core" if south else
+               "no partial placement blockage spans the core along its south edge")
 
     check_scan(Netlist(facts, cells), facts)
 

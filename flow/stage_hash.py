@@ -25,6 +25,7 @@ STAGES = [
 # The project's own variables, by the stage that reads them
 OWN = {
     "LANDFALL_UTILIZATION": "floorplan",
+    "LANDFALL_GROWTH": "floorplan",
     "LANDFALL_ASPECT": "floorplan",
     "LANDFALL_MARGIN_ROWS": "floorplan",
     "LANDFALL_PIN_LAYER": "floorplan",
@@ -34,6 +35,7 @@ OWN = {
     "LANDFALL_FANOUT_BUFFER": "floorplan",
     "LANDFALL_SCAN_CHAINS": "gp",
     "LANDFALL_SDC": "cts",
+    "LANDFALL_BALANCE_BUFFER": "cts",
 }
 
 # Settings that change where or how fast the flow runs, not what it builds.

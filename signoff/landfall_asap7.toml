@@ -54,6 +54,7 @@ reason = "held request word and read data, loaded before the level that announce
 # The chip joins the block's grid at its M9 pins. Each strap is fed at its
 # two ends only, at the south and north edges, which is the longest path from
 # the chip to a cell, not over the whole length of every strap.
+# signoff/power_sources.py writes the sources from the final database.
 [power]
 sources.VDD = [
   ["M9", 8.58, 2.0], ["M9", 8.58, 88.5],

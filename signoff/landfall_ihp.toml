@@ -54,6 +54,7 @@ reason = "held request word and read data, loaded before the level that announce
 # The chip joins the block's grid at its TopMetal1 pins. We feed each strap
 # at its two ends only, at the north and south edges, which is the longest
 # path from the chip to a cell, not the whole length of every strap.
+# signoff/power_sources.py writes the sources from the final database.
 [power]
 sources.VDD = [
   ["TopMetal1", 83.28, 8.0], ["TopMetal1", 83.28, 1065.5],

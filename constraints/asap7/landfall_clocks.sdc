@@ -17,8 +17,3 @@ set_clock_uncertainty -hold 8.0 [get_clocks cfg_clk]
 # bounds every path between the two clocks.
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-
-# The clocks have no fixed phase, so a hold check between them means nothing.
-# The synchronizers and the held words stand in for it.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

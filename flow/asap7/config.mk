@@ -48,12 +48,15 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # Floorplan
-# The core holds the synthesized cells, scan flops counted, at 58%, and is
-# 1.6 times as wide as high. The keep-out along the pins is ten rows (2.7 um)
+# The final layout fills 58% of the core, which is 1.6 times as wide as high.
+# The outline counts the synthesized cells with their scan flops, and 17%
+# more for the tree, hold buffers and repair (59.1% placed to 69% at global
+# route on the first pass). The keep-out along the pins is ten rows (2.7 um)
 # deep.
 export PRE_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/floorplan.tcl
 export LANDFALL_UTILIZATION = 58
+export LANDFALL_GROWTH = 17
 export LANDFALL_ASPECT = 1.6
 export LANDFALL_MARGIN_ROWS = 4
 export LANDFALL_PIN_LAYER = M5
@@ -76,6 +79,7 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # Each repair may swap cells to SLVT, so the share is checked after each.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANDFALL_SCRIPTS)/post_cts_asap7.tcl
+export LANDFALL_BALANCE_BUFFER = BUFx2_ASAP7_75t_R
 
 # Routing
 # Signals stay on M7 and below, under the grid's M8 and M9. M1 serves the

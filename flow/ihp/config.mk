@@ -22,10 +22,11 @@ export LANDFALL_SDC = $(SDC_FILE)
 
 # Corners
 # Setup is repaired at the slow corner and hold at both. Synthesis maps
-# against the slow corner, where setup is judged.
+# against the slow corner, where setup is judged. A hold margin of 0.03 ns
+# left 12 scan hops 36 ps short at sign-off's fast corner.
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.08
 
 # Synthesis
 # The area script of ABC maps for delay, and -noabc keeps the fast adders of
@@ -38,12 +39,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 5556
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The core holds the synthesized cells at 58%, with their scan flops and the
-# buffers and ties that the fanout limit brings, and is 1.6 times as wide as
-# high. The keep-out along the pins is three rows (11.3 um) deep.
+# The final layout fills 58% of the core, which is 1.6 times as wide as high.
+# The outline counts the synthesized cells with their scan flops and the
+# buffers and ties that the fanout limit brings, and 13% more for the tree,
+# hold buffers and repair (58.0% placed to 65.4% routed on the first pass).
+# The keep-out along the pins is three rows (11.3 um) deep.
 export PRE_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/floorplan.tcl
 export LANDFALL_UTILIZATION = 58
+export LANDFALL_GROWTH = 13
 export LANDFALL_ASPECT = 1.6
 export LANDFALL_MARGIN_ROWS = 2
 export LANDFALL_PIN_LAYER = Metal4
@@ -72,6 +76,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANDFALL_SCRIPTS)/post_cts.tcl
+export LANDFALL_BALANCE_BUFFER = sg13g2_buf_2
 
 # Routing
 # Signals stay on Metal5 and below, under the grid's TopMetal1. Metal1 serves

@@ -107,7 +107,9 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
 # Core at the target utilization, long side south
-set core_area [expr {$cell_area * 100.0 / $::env(LANDFALL_UTILIZATION)}]
+# The target holds for the final layout, so the area that the tree, hold
+# buffers and repair add after placement is counted in.
+set core_area [expr {$cell_area * (1 + $::env(LANDFALL_GROWTH) / 100.0) * 100.0 / $::env(LANDFALL_UTILIZATION)}]
 set rows [expr {int(ceil(sqrt($core_area / $::env(LANDFALL_ASPECT)) / $row_height))}]
 set height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $height / $site_width))}]
