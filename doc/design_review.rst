@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. Each finding below was
-shown with a failing case. The table gives the fix that the plan now carries,
+shown with a failing case. DR-12 to DR-15 come from a second reading of the
+plan, made after the RTL was written, and each was run against the design
+as it then stood. The table gives the fix that the plan now carries,
 the test or run that covers it, and that cover's last result.
 
 .. list-table::
@@ -116,3 +118,52 @@ the test or run that covers it, and that cover's last result.
        the west end.
      - The floorplan check in CI, which reads pin order from the placed
        database: pass on both kits.
+   * - DR-12
+     - A second BLE hit during the loser's catch-up would stop it at once
+       with 46 samples unread, and a second failed check would then have
+       overwritten them.
+     - high
+     - None needed. The loser's stop is counted from its read position, so
+       a loser that is still catching up reads on until it reaches the stop
+       point. A BLE hit also clears its 160-sample window, so a second hit
+       comes at least 160 samples later, when the loser has caught up.
+     - Bench cases ``replay_twice`` and ``replay_twice_early`` (two failed
+       BLE hits 160 samples apart over an 802.15.4 frame): pass. Every
+       sample the loser reads is checked only through the ports.
+   * - DR-13
+     - A BLE hit held under an 802.15.4 check that fails 123 samples later
+       needs more history than exists, so its frame was dropped.
+     - high
+     - The loser runs on after its hit and checks its own header. When the
+       winner fails, a held hit that passed commits within 4 cycles and the
+       stream starts at its oldest sample still held. ``FRAME_SKIP``,
+       ``BLE_HEADER`` and ``ZB_PHR`` give the skipped samples and the
+       header, so no frame bit is lost.
+     - Bench cases ``replay_late`` (skip 62) and ``replay_skip`` (skips of
+       64 and 65, and a held hit whose own header fails): pass.
+   * - DR-14
+     - A preamble whose sync word never comes could hold ``hold_zigbee``
+       and the lock for ever, and ``hold_ble`` could fall inside the access
+       address.
+     - medium
+     - None needed in the RTL. The 802.15.4 lock drops at a wrong symbol or
+       after the twelfth boundary, with ``hold_zigbee``, and ``hold_ble``
+       lasts 128 samples from the last preamble match, the length of the
+       access address. Both timeouts now stand in the specification, with
+       the one loss found (a frame 7 samples off, straight behind a
+       preamble).
+     - Bench cases ``zigbee_no_sfd``, ``zigbee_collision`` and ``hold_aa``,
+       with every hold edge compared with the model: pass. Model test of
+       both timeouts: pass.
+   * - DR-15
+     - A core reset just after the core performed a read could clear the
+       read data while the acknowledge crosses, returning a value the
+       register never held.
+     - medium
+     - None needed in the RTL. The core side of the register port (request
+       synchronizer, acknowledge and read data) already has no core reset.
+       The interface now lists the outcome of each reset during an access,
+       and both resets must be applied at power-up.
+     - Reset sweep in the bench's ``resets`` run (a 1 us core reset falling
+       10 to 99 ns after the request, at both kits' clocks): pass.
+

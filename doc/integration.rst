@@ -42,8 +42,11 @@ Clocks and resets
 50 MHz, with no phase relation in functional mode. In scan shift both clock
 pins are driven from one tester source, at 25 MHz (IHP) or 100 MHz (ASAP7).
 ``rst_n`` and ``cfg_rst_n`` may be asserted asynchronously and must be held
-for 8 cycles of their own clock. Either can be reset alone: the register port
-and the core recover as :doc:`interface` describes.
+for 8 cycles of their own clock. At power-up both must be applied with both
+clocks running, because the core side of the register port has no reset of
+its own and settles only once ``cfg_rst_n`` has cleared the request. After
+that either can be reset alone, and the register port and the core recover
+as :doc:`interface` describes.
 
 Port timing
 -----------

@@ -48,14 +48,37 @@ core domain and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while
 drops ``cfg_ack``. A new request may be raised once ``cfg_ack`` is low. An
 access takes about 4 ``cfg_clk`` cycles and 4 core cycles each way.
 
-While the core is in reset, an access waits without ``cfg_ack`` until the
-core leaves reset, and then completes. An access that the core performed
-just before its reset is acknowledged once, and its ``cfg_ack`` can rise
-while the core is still in reset. It is never performed twice. While ``cfg_rst_n`` is low the port
-ignores ``cfg_req`` and holds ``cfg_ack`` low. An access that the core has
-already started is completed in the core domain, and its acknowledge is
-discarded. A request that is high when ``cfg_rst_n`` is released starts a
-new access in the first cycle after the release.
+Either domain can be reset while the other runs. The core never performs
+an access while its registers are in reset, and an access that it has
+performed completes with its original result whatever reset follows. An access is
+therefore performed at most once, and a read returns a value that the
+register held. For example, a read of ``BLE_AA_LO`` holding 0x1234 that
+meets a core reset returns 0x1234 or the reset value 0xBED6, and nothing
+else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Outcome
+   * - Request while the core is in reset
+     - No ``cfg_ack``. The access is performed once the core leaves reset,
+       so a read returns the reset value.
+   * - Core reset after the core has performed the access
+     - ``cfg_ack`` rises once, possibly while the core is still in reset,
+       and a read returns the value that the register held when it was
+       read. The reset then restores the register, so such a write is
+       lost. The access is not performed again.
+   * - ``cfg_rst_n`` low
+     - The port ignores ``cfg_req`` and holds ``cfg_ack`` low.
+   * - ``cfg_rst_n`` falls during an access
+     - The access is performed once or not at all, and its acknowledge is
+       discarded. A read after the release shows whether a write took
+       effect.
+   * - ``cfg_req`` high when the port leaves reset
+     - A new access starts in the first ``cfg_clk`` cycle after the port's
+       reset synchronizer releases.
 
 Registers
 ---------
@@ -89,7 +112,29 @@ Address  Name              Type  Reset   Fields
 0x0F     ``ZB_LEN``        RW    0x7F05  [6:0] least and [14:8] largest PHR length
 0x10     ``COMMITS``       RO    0x0000  [7:0] BLE and [15:8] 802.15.4 commits, wrapping
 0x11     ``FAILS``         RO    0x0000  [7:0] BLE and [15:8] 802.15.4 failed checks
+0x12     ``FRAME_SKIP``    RO    0x0000  [7:0] samples left out at the start of the
+                                         last commit's stream
+0x13     ``BLE_HEADER``    RO    0x0000  [15:0] de-whitened PDU header of the BLE
+                                         branch's last hit, bit 0 first in air
+0x14     ``ZB_PHR``        RO    0x0000  [7:0] PHR of the 802.15.4 branch's last SFD
 =======  ================  ====  ======  =============================================
+
+A held hit that commits after the winner's check has failed may have lost
+its first samples from the history. Its stream then starts ``FRAME_SKIP``
+samples after the hit sample, and its first word carries phase
+``FRAME_SKIP mod 64``. The samples that were left out hold no more than
+the header or PHR, which the link layer reads from ``BLE_HEADER`` or
+``ZB_PHR``. ``FAILS`` counts only checks of committed frames, so a held
+hit whose own check fails counts nowhere.
+
+``BLE_HEADER`` takes the sliced bits one by one, from bit 15 down, during
+the 64 samples after a hit, and ``ZB_PHR`` is written when the PHR's
+second symbol is decoded. Both are complete once the check is decided, and
+they keep their values until the branch's next hit (at least 160 samples
+later for BLE) or until the chain is enabled again, which clears them. So
+the link layer reads them once
+``STATUS`` shows the check passed, or right after a commit whose check had
+already passed (a held BLE hit).
 
 When a write meets the running design
 -------------------------------------

@@ -8,7 +8,9 @@ detector. The first detector that finds a frame commits the front end, and
 the committed chain's samples then leave the block on the output stream. The
 block is hardened twice from one RTL as a flat, logic-only macro: on IHP
 SG13G2 at 180 MHz and on ASAP7 at 1.125 GHz. There are no SRAMs, so every
-store is built from flip-flops.
+store is built from flip-flops. Each level is one flat partition, so there is
+no timing across a hierarchy of partitions: sign-off times the whole block in
+one netlist.
 
 This document defines the function sample by sample, which is what the
 reference model (``model/``) implements and what the testbench compares. Ports,
@@ -157,7 +159,9 @@ Preamble detector (drives ``hold_ble``). For each ``s >= 31``::
 ``hold_ble`` is high from a sample ``s0`` whose ``pscore`` meets
 ``BLE_THRESH.preamble`` to ``s0 + 127``, where ``s0`` is the last such
 sample. It falls at the sync hit, and the preamble score of the hit sample
-itself is ignored.
+itself is ignored. The 128 samples are the length of the access address, so
+a preamble with no access address behind it releases the AGC 32 us after
+it was last seen.
 
 Header. After a hit the branch slices the 16 bits of the PDU header, in air
 order, at samples ``s_hit + 4j + 2`` for ``j = 0 .. 15``: ``w[j] =
@@ -232,7 +236,9 @@ the branch reads the decoded symbol. When not armed, 0 keeps it waiting, 7
 arms the SFD and any other symbol drops the lock. When armed, 10 is the SFD
 and any other symbol (0 and 7 included) drops the lock. A boundary is
 decoded before the limit is tested, so the lock drops after the twelfth
-boundary without an SFD, and an SFD on the twelfth counts. A dropped lock
+boundary without an SFD, and an SFD on the twelfth counts. A lock, and
+``hold_zigbee`` with it, therefore lasts at most 768 samples (192 us) from
+``s_lock``. A dropped lock
 clears the accumulators' written state, and lock testing starts again from
 the next sample (the delay line keeps its content). The SFD's
 boundary sample is the hit sample ``s_hit``. The next two boundaries give the
@@ -245,7 +251,9 @@ The check is decided after sample ``s_hit + 128``. The accumulators are
 then cleared and lock testing starts again at ``s_hit + 129``.
 
 A restart of the branch (the loser restarting, or its chain being enabled)
-clears all its state. The BLE discriminator then takes the previous sample as
+clears all its state. A loser's restart comes with the first sample that it
+is given afterwards, so its hold output falls when that sample arrives, and
+not earlier during a gap in the ADC stream. The BLE discriminator then takes the previous sample as
 0, and the 802.15.4 delay line needs 64 new samples. Sample numbers stay the
 chain's own.
 
@@ -259,12 +267,22 @@ that ``CTRL.tie_zb`` names (0 for BLE). A commit sets ``commit_ble`` or
 hit flop rises.
 
 While a commit waits for its check, the other branch (the loser) keeps
-running on live samples until the winner's check is due within
-``HISTORY_DEPTH - 8`` samples. It then stops, and its state and read
-position are held. A hit that the loser makes before it stops is held, and
-the loser stops at once. The stop point is counted in ADC samples: the loser
-takes a decimated sample only while that sample's ADC index is below the
-check sample's ADC index less ``4 (HISTORY_DEPTH - 8)``.
+running until the winner's check is due within ``HISTORY_DEPTH - 8``
+samples. It then stops, and its state and read position are held. The stop
+point is counted in ADC samples: the loser takes a decimated sample only
+while that sample's ADC index is below the check sample's ADC index less
+``4 (HISTORY_DEPTH - 8)``. It is the loser's read position that counts, so
+a loser that is still catching up from an earlier check goes on reading at
+one sample every 8 cycles until it reaches the stop point, and it is never
+stopped with more unread samples than the stop point allows. A BLE branch
+hits at most once in 160 samples, so after a failed BLE check the 802.15.4
+loser has caught up (about 20 samples) well before the next BLE hit.
+
+The first hit that the loser makes before it stops is held, and the loser
+runs on to its stop point as before. So a BLE loser slices and checks its
+own header while the winner's check is open, if the hit lies at least 63
+samples before the stop point. A held hit whose own check fails is dropped.
+One whose check passes keeps its length and commits as a passed frame.
 
 ==========================  ================================================
 Outcome of the check        What follows
@@ -274,19 +292,43 @@ pass                        The commit lasts to the frame's end (``N``
                             write. The loser is then restarted on live
                             samples, and a held hit is dropped.
 fail                        The commit drops. The loser resumes from its
-                            held position. A held hit whose sample is at
-                            most ``HISTORY_DEPTH - 2`` samples older than
-                            the loser's writer commits at most 4 cycles
-                            after the failure. An older held hit has lost
-                            its samples to the writer, so it is dropped and
-                            the loser restarts on live samples.
+                            held position. A held hit commits at most 4
+                            cycles after the failure, with the skip
+                            described below. A held hit whose skip would
+                            exceed its header is dropped and the loser
+                            restarts on live samples.
 ==========================  ================================================
+
+A held hit's samples may have been overwritten by the time the winner
+fails. With ``W`` the number of samples that the loser's chain has written
+when the winner's branch takes its check sample,
+the stream of a held hit starts at sample::
+
+    start    = max(s_hit, W - (HISTORY_DEPTH - 2))
+    skip     = start - s_hit
+
+``skip`` is kept in ``FRAME_SKIP`` (0 for every other commit). The samples
+that it leaves out are covered by the header that the branch has sliced
+itself: ``BLE_HEADER`` for BLE (``hdr[0 .. 15]``, which ends before sample
+``s_hit + 64``) and ``ZB_PHR`` for 802.15.4 (the PHR, decoded at
+``s_hit + 64`` and ``s_hit + 128``). A held hit therefore commits only if
+its skip is at most 64 for BLE or 128 for 802.15.4, so that the link layer
+loses no frame bits. With ``HISTORY_DEPTH`` 64 a BLE hit held under an
+802.15.4 check commits if it lies at least 3 samples after the SFD, and an
+802.15.4 hit held under a BLE check always commits.
+
+For example, an 802.15.4 frame commits at its SFD, sample ``S``, and its
+PHR check fails after ``S + 128``, when ``W`` is ``S + 129``. A BLE hit at
+``S + 5`` was held, and the BLE branch read on up to sample ``S + 71``, so
+its header was checked at ``S + 68``. It commits with ``skip`` 62, and the stream
+carries samples ``S + 67`` onwards with phases 62, 63, 0, 1 and so on.
 
 A hit made while a commit stands, other than the loser's held hit, is
 dropped. When both branches hit within a few cycles of each other, but not
 in the same cycle, which one commits depends on the cycle timing and is free.
 
-A check from a branch that is not committed is ignored. After a pass the
+A check from a branch that is not committed is ignored, except the held
+hit's own check. After a pass the
 loser stays stopped until the commit ends, and restarts from the first
 sample written after the end. Its hold output keeps its value while it is
 stopped.
@@ -300,15 +342,16 @@ Output stream
 -------------
 
 While a chain is committed the stream carries that chain's samples from the
-hit sample on, one ``out_valid`` each::
+hit sample on, or from ``s_hit + skip`` for a held hit, one ``out_valid``
+each::
 
     out_data = {phase[5:0], protocol[1:0], yq[11:0], yi[11:0]}
     phase    = (s - s_hit) mod 64
     protocol = 1 for BLE, 2 for 802.15.4
 
-The samples ``s_hit .. s_hit + K - 1`` are always sent, with ``K = 64`` for
-BLE and ``K = 128`` for 802.15.4, and the rest only after the check has
-passed, up to ``s_hit + N - 1``. A sample that is older than the writer goes
+The samples ``s_hit + skip .. s_hit + K - 1`` are always sent, with ``K =
+64`` for BLE and ``K = 128`` for 802.15.4, and the rest only after the check
+has passed, up to ``s_hit + N - 1``. A sample that is older than the writer goes
 out at one sample every 8 cycles, so ``out_valid`` pulses are at least 8
 cycles apart, and at most 32 apart once the stream is live with
 ``adc_valid`` every 8 cycles. When a ``RELEASE`` write ends a commit, the
@@ -324,7 +367,7 @@ commit goes on from the first sample written after the last stream word.
 
 The committed stream runs one sample behind the chain's writer: sample ``s``
 goes out once sample ``s + 1`` has been written, or once the commit has
-ended. The sample after the 802.15.4 PHR then leaves no later than a live
+ended, which includes a failed check. The sample after the 802.15.4 PHR then leaves no later than a live
 sample would, although it waits for the check.
 
 Resets
@@ -337,6 +380,14 @@ its clock to clear every level of clock gating. After a core reset every
 register holds its reset value, both chains restart, and nothing is
 committed. A reset of one domain alone leaves the other running. What the
 register port does across resets is given in :doc:`interface`.
+
+The core reset does not clear the core side of the register port, which is
+its request synchronizer, its acknowledge and the read data. An access that
+the core has performed therefore completes with its original result across
+a core reset, and its acknowledge falls only after the request has fallen.
+These flops have no reset of their own. After power-up they settle once
+``cfg_rst_n`` has cleared the request and ``clk`` has run for four cycles,
+so both resets must be applied at power-up with both clocks running.
 
 Clock gating and isolation
 --------------------------
@@ -376,8 +427,12 @@ noise sigma 8).
   despreader then reads the SFD's 7 as 4 and the frame is lost.
 - The quantizer rounds towards minus infinity, so noise sits half a step low,
   which raises the noise floor of the correlator a little.
-- A held hit survives a failed check only if its sample is at most
-  ``HISTORY_DEPTH - 2`` samples old, so with the loser stopping
-  ``HISTORY_DEPTH - 8`` samples before the check, only hits made in the last
-  few samples before the stop can be replayed. Older ones are dropped and the
-  loser restarts on live samples.
+- A BLE hit held under an 802.15.4 check is dropped when it lies less than
+  3 samples after the SFD, because its skip would exceed its header.
+- An 802.15.4 preamble with no SFD locks and holds for at most 12 symbols.
+  A frame that starts right behind it, within about one segment of its
+  symbol phase, keeps that lock alive with its own preamble, and the lock
+  runs out before that frame's SFD. The model lost one such frame in five
+  noise draws at 7 samples off. At 23 samples off, and at every other
+  offset of a sweep over 64 phases and 5 symbol positions, the frame was
+  found.

@@ -29,6 +29,8 @@ class BleBranch:
 
     def __init__(self, config):
         self.config = config
+        # BLE_HEADER: sliced bits shift in from bit 15, kept across a restart of the branch
+        self.header_register = 0
         self.restart()
 
     def restart(self):
@@ -53,6 +55,8 @@ class BleBranch:
         if self.header is not None:
             offset = s - self.header["hit"]
             if offset % SAMPLES_PER_SYMBOL == 2 and offset < SAMPLES_PER_SYMBOL * HEADER_BITS:
+                white = self.header["white"][len(self.header["bits"])]
+                self.header_register = ((bit ^ white) << (HEADER_BITS - 1)) | (self.header_register >> 1)
                 self.header["bits"].append(bit)
             if offset == CHECK_OFFSET:
                 events.append(self._check())
@@ -70,7 +74,8 @@ class BleBranch:
                 events.append(("hold_ble", 0))
             self.hold = False
             self.fill = 0
-            self.header = {"hit": s, "bits": [], "channel": config.ble_chan}
+            self.header = {"hit": s, "bits": [], "channel": config.ble_chan,
+                           "white": frames.whitening(config.ble_chan, HEADER_BITS)}
             return events
 
         # preamble detector
@@ -100,4 +105,4 @@ class BleBranch:
         pdu_type = value & 0xF
         length = value >> 8
         passed = length <= config.ble_maxlen and (config.ble_typemask >> pdu_type) & 1 == 1
-        return ("check", passed, length, pdu_type)
+        return ("check", passed, length, pdu_type, value)

@@ -281,9 +281,11 @@ def hit_samples(result, chain):
     return sorted(hits)
 
 
-def held_pairs(length, seed, zigbee_starts, lags):
+def held_pairs(length, seed, zigbee_starts, lags, held_types=None):
     """Frame pairs whose hits lie lags samples apart (BLE hit minus 802.15.4 hit), the first of each failing
-    its check. Returns the builder and the hit samples of both chains."""
+    its check. held_types gives the PDU type of each BLE frame that hits second. Returns the builder and the hit
+    samples of both chains."""
+    held_types = held_types or [0] * len(lags)
     ble_starts = [start + 2560 + 4 * lag - 656 for start, lag in zip(zigbee_starts, lags)]
     for _ in range(6):
         builder = Builder(length, seed, setup())
@@ -293,7 +295,7 @@ def held_pairs(length, seed, zigbee_starts, lags):
                 builder.ble(ble_start, pdu_type=7, payload=ble_payload(6, seed + pair))
             else:
                 builder.zigbee(zigbee_start, b"", length=2)
-                builder.ble(ble_start, payload=ble_payload(6, seed + pair))
+                builder.ble(ble_start, pdu_type=held_types[pair], payload=ble_payload(6, seed + pair))
         result = Listener().run(*builder.case())
         ble_hits = hit_samples(result, BLE)
         zigbee_hits = hit_samples(result, ZIGBEE)
@@ -315,7 +317,8 @@ def held_pairs(length, seed, zigbee_starts, lags):
 
 
 def replay_held():
-    """Held hits near the age limit in both directions, one just too old, and one dropped by a RELEASE."""
+    """Held hits on both sides of the first sample that the writer has not yet overwritten, an 802.15.4 hit held
+    under a BLE check, and a held hit dropped by a RELEASE."""
     lags = [HELD_AGE_LIMIT_LAG + 1, HELD_AGE_LIMIT_LAG - 1, -3, 68]
     builder, _, zigbee_hits = held_pairs(22400, 107, [400, 5400, 10400, 17400], lags)
     builder.write(adc_index(zigbee_hits[3] + 100), reg.RELEASE, 1)
@@ -488,6 +491,89 @@ def zigbee_edges():
     return builder.case()
 
 
+def placed(make, wanted, chains):
+    """Move frames until their hits lie where wanted. make(shifts) builds the case with frame k moved by shifts[k]
+    ADC samples, and wanted[k] is the hit of frame k (on chains[k]) counted from the hit of frame 0."""
+    shifts = [0] * len(wanted)
+    for _ in range(8):
+        builder = make(shifts)
+        result = Listener().run(*builder.case())
+        hits = [hit_samples(result, BLE), hit_samples(result, ZIGBEE)]
+        found = []
+        for chain, offset in zip(chains, wanted):
+            found.append(None if offset is None else hits[chain][chains[:len(found)].count(chain)])
+        errors = [0 if offset is None else found[0] + offset - hit for offset, hit in zip(wanted, found)]
+        if not any(errors):
+            return builder, found
+        shifts = [shift + 4 * error for shift, error in zip(shifts, errors)]
+    raise AssertionError(f"hits {found}, wanted {wanted} from the first")
+
+
+def replay_twice(zigbee_lag):
+    """A BLE hit that fails its check, a second one 160 samples later, the first that the branch allows, failing
+    too, and an 802.15.4 SFD zigbee_lag samples after the first hit, which the stopped 802.15.4 branch reads only
+    after a failure. The first BLE frame ends after its access address, so the second one's preamble is sliced
+    as its header."""
+
+    def make(shifts):
+        builder = Builder(7600, 114 + zigbee_lag, setup())
+        zigbee_start = 400 + shifts[2]
+        ble_start = 400 + 2540 - 4 * zigbee_lag - 656 + shifts[0]
+        builder.ble(ble_start, pdu_type=7, payload=ble_payload(6, 40), bits=40)
+        builder.ble(ble_start + 640 + shifts[1], pdu_type=7, payload=ble_payload(6, 41))
+        builder.zigbee(zigbee_start, zb_payload(5, 42))
+        return builder
+
+    # The second BLE frame follows the first's access address at once, so it needs no placing of its own
+    builder, _ = placed(make, [0, None, zigbee_lag], [BLE, BLE, ZIGBEE])
+    return builder.case()
+
+
+def replay_late():
+    """An 802.15.4 frame that fails at its PHR, with a BLE hit 5 samples after its SFD: the held hit is 123 samples
+    old when the check fails, so its stream starts after its header."""
+    builder, _, _ = held_pairs(4800, 115, [400], [5])
+    return builder.case()
+
+
+def replay_skip():
+    """BLE hits held under 802.15.4 checks that fail, 3 and 2 samples after the SFD: the first skips exactly its
+    header and commits, the second would skip more and is dropped. A third, 5 samples after the SFD, fails its own
+    header check while held, so it is dropped too."""
+    builder, _, _ = held_pairs(14400, 118, [400, 5400, 10400], [3, 2, 5], held_types=[0, 0, 7])
+    return builder.case()
+
+
+def zigbee_no_sfd():
+    """An 802.15.4 preamble of zeros that runs past the twelfth boundary after its lock, then a frame 23 samples
+    off its symbol phase."""
+    builder = Builder(13600, 116, setup())
+    end = builder.zigbee(300, b"", symbols=[0] * 24)
+    builder.zigbee(end + 4 * (64 * 3 + 23), zb_payload(5, 74))
+    return builder.case()
+
+
+def zigbee_collision():
+    """An 802.15.4 frame whose SFD is destroyed by a stronger frame that starts on it, 23 samples off its symbol
+    phase. The second frame must be found."""
+    builder = Builder(9600, 119, setup())
+    builder.zigbee(300, zb_payload(5, 61))
+    builder.zigbee(300 + 8 * 256 + 4 * 23, zb_payload(5, 62), amplitude=400)
+    return builder.case()
+
+
+def hold_aa():
+    """A BLE frame whose hold must last through the access address, and frames whose access address is corrupted:
+    eight wrong bits time the hold out, one wrong bit still hits."""
+    extra = [(reg.BLE_AA_LO, DATA_AA & 0xFFFF), (reg.BLE_AA_HI, DATA_AA >> 16)]
+    builder = Builder(8600, 117, setup(extra=extra))
+    start = 250
+    for access_address, offset in ((DATA_AA, 60e3), (DATA_AA ^ 0x00F0F000, -40e3), (DATA_AA ^ 0x80000000, 0.0)):
+        start = builder.ble(start, pdu_type=6, payload=ble_payload(6, 60), access_address=access_address,
+                            crc_init=DATA_CRC_INIT, offset=offset) + 600
+    return builder.case()
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "one_listener": one_listener,
@@ -507,6 +593,13 @@ CASE_BUILDERS = {
     "zigbee_sfd": zigbee_sfd,
     "ble_edges": ble_edges,
     "zigbee_edges": zigbee_edges,
+    "replay_twice": lambda: replay_twice(190),
+    "replay_twice_early": lambda: replay_twice(40),
+    "replay_late": replay_late,
+    "replay_skip": replay_skip,
+    "zigbee_no_sfd": zigbee_no_sfd,
+    "zigbee_collision": zigbee_collision,
+    "hold_aa": hold_aa,
 }
 
 EXPECTED_COMMITS = {
@@ -520,7 +613,7 @@ EXPECTED_COMMITS = {
     "replay_zb": [1, 2],
     "replay_ble": [2, 1],
     "hold_ble": [1],
-    "replay_held": [2, 1, 2, 1, 2, 2],
+    "replay_held": [2, 1, 2, 1, 1, 2, 2],
     "replay_limit": [2, 1],
     "frame_writes": [1, 1, 1, 1, 2, 1, 1, 2, 2, 1, 1],
     "stream_writes": [2, 1, 1],
@@ -528,11 +621,30 @@ EXPECTED_COMMITS = {
     "zigbee_sfd": [2],
     "ble_edges": [1] * 7,
     "zigbee_edges": [2] * 6,
+    "replay_twice": [1, 1, 2],
+    "replay_twice_early": [1, 2],
+    "replay_late": [2, 1],
+    "replay_skip": [2, 1, 2, 2],
+    "zigbee_no_sfd": [2],
+    "zigbee_collision": [2],
+    "hold_aa": [1, 1],
 }
 
 # model notes that a case means to raise
 EXPECTED_NOTES = {
-    "replay_held": ["held hit at sample 2050 is 63 samples old, dropped"],
+    "replay_skip": ["held hit at sample 1987 needs 65 skipped samples, dropped"],
+}
+
+AGC_HOLD = {"hold_ble": 2, "hold_zigbee": 3}
+
+# registers that tell the link layer about the last frame
+FINAL_REGISTERS = ["FRAME_SKIP", "BLE_HEADER", "ZB_PHR"]
+
+# final register values that follow from the frames sent: the held BLE hit, 5 samples after the SFD, skips 62
+# samples, and the last BLE headers are type 0 or 7, length 6
+EXPECTED_REGISTERS = {
+    "replay_late": {"FRAME_SKIP": 62, "BLE_HEADER": 0x0600},
+    "replay_skip": {"FRAME_SKIP": 0, "BLE_HEADER": 0x0607},
 }
 
 
@@ -559,11 +671,34 @@ def write_case(directory, name, adc, writes, result):
     lines = [f"{commit:X}" for commit in result.commits] + ["F"]
     (directory / f"{name}.commits.hex").write_text("\n".join(lines) + "\n")
 
+    # Hold edges on agc_ctrl, as the level at the end of each slot
+    level = {bit: 0 for bit in AGC_HOLD.values()}
+    changes = {}
+    for slot, _, kind, value, _ in result.events:
+        if kind in AGC_HOLD:
+            changes.setdefault(slot, {})[AGC_HOLD[kind]] = value
+    lines = []
+    for slot in sorted(changes):
+        for bit, value in sorted(changes[slot].items()):
+            if value != level[bit]:
+                level[bit] = value
+                lines.append(f"{slot:06X}{bit:X}{value:X}")
+    lines.append("FFFFFFFF")
+    (directory / f"{name}.agc.hex").write_text("\n".join(lines) + "\n")
+
+    # Phase of each commit's first word, and registers read at the end
+    lines = [f"{getattr(frame, 'skip', 0) % 64:02X}" for frame in result.frames] + ["FF"]
+    (directory / f"{name}.frames.hex").write_text("\n".join(lines) + "\n")
+    lines = [f"{address:02X}{value:04X}" for address, value in result.final] + ["FFFFFF"]
+    (directory / f"{name}.final.hex").write_text("\n".join(lines) + "\n")
+
 
 def build(name, history_depth=64):
     adc, writes = CASE_BUILDERS[name]()
     listener = Listener(history_depth)
     result = listener.run(adc, writes)
+    addresses = [reg.FAILS] + [getattr(reg, name) for name in FINAL_REGISTERS if hasattr(reg, name)]
+    result.final = [(address, listener.registers.read(address)) for address in addresses]
     if listener.committed is not None or listener.queue:
         result.notes.append("a commit or its stream is still open at the end")
     return adc, writes, result
@@ -571,7 +706,10 @@ def build(name, history_depth=64):
 
 def expected(name, result):
     notes = [note.split(": ", 1)[1] for note in result.notes]
-    return result.commits == EXPECTED_COMMITS[name] and notes == EXPECTED_NOTES.get(name, [])
+    final = dict(result.final)
+    registers = all(final.get(getattr(reg, register), value) == value
+                    for register, value in EXPECTED_REGISTERS.get(name, {}).items() if hasattr(reg, register))
+    return result.commits == EXPECTED_COMMITS[name] and notes == EXPECTED_NOTES.get(name, []) and registers
 
 
 def main():

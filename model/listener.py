@@ -15,6 +15,8 @@ PROTOCOL = {BLE: 1, ZIGBEE: 2}
 CHECK_OFFSET = {BLE: 63, ZIGBEE: 128}
 ALWAYS_SENT = {BLE: 64, ZIGBEE: 128}
 STOP_MARGIN = 8
+# samples from the hit to the first one after the header (BLE) or the PHR (802.15.4)
+HEADER_SPAN = {BLE: 64, ZIGBEE: 128}
 
 
 def frame_length(chain, length):
@@ -47,6 +49,7 @@ class Frame:
     check: int
     passed: bool = None
     length: int = None
+    skip: int = 0
 
 
 class Port:
@@ -59,6 +62,16 @@ class Port:
         self.read = 0
         self.held = False
         self.stopped = False
+        self.deferred = False
+
+    def restart_later(self, epoch, read):
+        """Deliver from sample read on, and clear the branch when that sample reaches it, as the restart flag
+        that comes with the sample does. Until then the branch keeps its hold outputs."""
+        self.epoch = epoch
+        self.read = read
+        self.held = False
+        self.stopped = False
+        self.deferred = True
 
     def restart(self, epoch, read):
         """Clear the branch and deliver from sample read of the epoch on."""
@@ -66,6 +79,7 @@ class Port:
         self.read = read
         self.held = False
         self.stopped = False
+        self.deferred = False
         events = []
         if getattr(self.branch, "hold", False):
             events.append(("hold_ble", 0))
@@ -204,8 +218,14 @@ class Listener:
                 if age >= self.depth:
                     self.notes.append(f"slot {slot}: chain {chain} branch reads sample {s}, {age} samples old")
                 port.read += 1
+                if port.deferred:
+                    for name, value in port.restart(port.epoch, port.read):
+                        self._event(name, value)
                 epoch = port.epoch
-                for event in port.branch.step(s, int(epoch.yi[s]), int(epoch.yq[s])):
+                events = port.branch.step(s, int(epoch.yi[s]), int(epoch.yq[s]))
+                if chain == BLE:
+                    registers.ble_header = port.branch.header_register
+                for event in events:
                     kind = event[0]
                     if kind == "hit":
                         hits.append((chain, s))
@@ -241,7 +261,7 @@ class Listener:
         frame = self.committed
         if frame is None or port.chain == frame.chain:
             return False
-        if frame.passed or port.held:
+        if frame.passed:
             return True
         check_adc = frame.epoch.write_adc[frame.check] if frame.check < len(frame.epoch.write_adc) else None
         if check_adc is None:
@@ -249,14 +269,19 @@ class Listener:
         sample_adc = port.epoch.write_adc[port.read]
         return sample_adc >= check_adc - 4 * (self.depth - STOP_MARGIN)
 
-    def _commit(self, chain, s, port):
+    def _commit(self, chain, s, port, skip=0, verdict=None):
         frame = Frame(chain=chain, epoch=port.epoch, hit=s, last=s + ALWAYS_SENT[chain] - 1,
-                      check=s + CHECK_OFFSET[chain])
+                      check=s + CHECK_OFFSET[chain], skip=skip)
+        if verdict is not None:
+            frame.passed = True
+            frame.length = verdict
+            frame.last = s + frame_length(chain, verdict) - 1
         self.committed = frame
         self.frames.append(frame)
         self.commits.append(PROTOCOL[chain])
         self.registers.commits[chain] = (self.registers.commits[chain] + 1) & 0xFF
-        self.queue.append([frame, s])
+        self.registers.frame_skip = skip
+        self.queue.append([frame, s + skip])
         self._event("commit_ble" if chain == BLE else "commit_zigbee", 1)
 
     def _uncommit(self):
@@ -271,17 +296,22 @@ class Listener:
             return
         frame = self.committed
         if chain != frame.chain and frame.passed is None and not port.held:
-            self.held_hit = (chain, s)
+            self.held_hit = (chain, s, None)
             port.held = True
             self.events.append((self.slot, chain, "held", s, s))
             return
         self.events.append((self.slot, chain, "dropped", s, s))
 
     def _check(self, chain, event, ports, written):
+        if chain == ZIGBEE:
+            self.registers.zb_phr = event[4]
         frame = self.committed
+        passed, length = event[1], event[2]
+        if self.held_hit is not None and self.held_hit[0] == chain and self.held_hit[2] is None:
+            self._held_check(ports[chain], passed, length)
+            return
         if frame is None or frame.chain != chain or frame.passed is not None:
             return
-        _, passed, length, _ = event
         frame.passed = passed
         frame.length = length
         loser = ports[1 - chain]
@@ -296,16 +326,25 @@ class Listener:
         loser.held = False
         if self.held_hit is None:
             return
-        held_chain, s = self.held_hit
+        held_chain, s, verdict = self.held_hit
         self.held_hit = None
-        age = written[held_chain] - 1 - s
-        if age > self.depth - 2:
-            self.notes.append(f"slot {self.slot}: held hit at sample {s} is {age} samples old, dropped")
+        skip = max(0, written[held_chain] - (self.depth - 2) - s)
+        if skip > HEADER_SPAN[held_chain]:
+            self.notes.append(f"slot {self.slot}: held hit at sample {s} needs {skip} skipped samples, dropped")
             self.events.append((self.slot, held_chain, "dropped", s, s))
-            for name, value in loser.restart(loser.epoch, written[held_chain]):
-                self._event(name, value)
+            loser.restart_later(loser.epoch, written[held_chain])
             return
-        self._commit(held_chain, s, loser)
+        self._commit(held_chain, s, loser, skip, verdict)
+
+    def _held_check(self, port, passed, length):
+        """The held hit's own check: a failure drops it, a pass is kept for its commit."""
+        chain, s, _ = self.held_hit
+        if passed:
+            self.held_hit = (chain, s, length)
+            return
+        self.held_hit = None
+        port.held = False
+        self.events.append((self.slot, chain, "dropped", s, s))
 
     def _end(self, ports, written):
         frame = self.committed
@@ -314,8 +353,7 @@ class Listener:
             self.events.append((self.slot, self.held_hit[0], "dropped", self.held_hit[1], self.held_hit[1]))
             self.held_hit = None
         loser = ports[1 - frame.chain]
-        for name, value in loser.restart(loser.epoch, written[loser.chain]):
-            self._event(name, value)
+        loser.restart_later(loser.epoch, written[loser.chain])
 
     def _register_effect(self, effect, ports, epochs, epoch_index, written):
         kind = effect[0]
@@ -335,6 +373,11 @@ class Listener:
                 self._event(name, value)
         elif kind == "enable":
             chain = effect[1]
+            if chain == BLE:
+                ports[BLE].branch.header_register = 0
+                self.registers.ble_header = 0
+            else:
+                self.registers.zb_phr = 0
             epoch_index[chain] += 1
             written[chain] = 0
             for name, value in ports[chain].restart(epochs[chain][epoch_index[chain]], 0):

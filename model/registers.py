@@ -18,6 +18,9 @@ ZB_LOCK = 0x0E
 ZB_LEN = 0x0F
 COMMITS = 0x10
 FAILS = 0x11
+FRAME_SKIP = 0x12
+BLE_HEADER = 0x13
+ZB_PHR = 0x14
 
 # address: (reset, writable bits)
 STORED = {
@@ -46,6 +49,9 @@ class Registers:
         self.commits = [0, 0]
         self.fails = [0, 0]
         self.status = 0
+        self.frame_skip = 0
+        self.ble_header = 0
+        self.zb_phr = 0
 
     def write(self, address, data):
         """Store a write; return the side effects that the listener acts on."""
@@ -79,6 +85,12 @@ class Registers:
             return self.commits[0] | (self.commits[1] << 8)
         if address == FAILS:
             return self.fails[0] | (self.fails[1] << 8)
+        if address == FRAME_SKIP:
+            return self.frame_skip
+        if address == BLE_HEADER:
+            return self.ble_header
+        if address == ZB_PHR:
+            return self.zb_phr
         if address in STORED:
             return self.values[address]
         return 0

@@ -136,10 +136,11 @@ class ZigbeeBranch:
 
         self.phr.append(symbol)
         if len(self.phr) == 2:
-            length = (self.phr[0] | (self.phr[1] << 4)) & 0x7F
+            phr = self.phr[0] | (self.phr[1] << 4)
+            length = phr & 0x7F
             config = self.config
             passed = config.zb_len_min <= length <= config.zb_len_max
-            events.append(("check", passed, length, None))
+            events.append(("check", passed, length, None, phr))
             self.clear_search()
         return events
 

@@ -117,6 +117,7 @@ module landfall_mpl #(
   logic [1:0]       check_done;
   logic [1:0]       check_pass;
   logic [1:0][7:0]  check_len;
+  logic [15:0]      ble_header;
   logic [1:0]       branch_busy_next;
 
   // Arbiter and output stream
@@ -131,7 +132,8 @@ module landfall_mpl #(
   logic             evt_next;
   logic             stream_commit;
   logic             stream_chain;
-  logic [15:0]      stream_hit_seq;
+  logic [15:0]      stream_start_seq;
+  logic [7:0]       stream_skip;
   logic             stream_pass;
   logic [14:0]      stream_frame_length;
   logic             stream_fail;
@@ -220,6 +222,9 @@ module landfall_mpl #(
     .status        (status),
     .evt_commit    (evt_commit),
     .evt_fail      (evt_fail),
+    .frame_skip    (stream_skip),
+    .ble_header    (ble_header),
+    .zb_phr        (check_len[1]),
     .ble_en        (ble_en),
     .zb_en         (zb_en),
     .stream_en     (stream_en),
@@ -392,6 +397,7 @@ module landfall_mpl #(
     .check_done   (check_done[0]),
     .check_pass   (check_pass[0]),
     .check_len    (check_len[0]),
+    .header       (ble_header),
     .busy_next    (branch_busy_next[0])
   );
 
@@ -448,7 +454,8 @@ module landfall_mpl #(
     .evt_next            (evt_next),
     .stream_commit       (stream_commit),
     .stream_chain        (stream_chain),
-    .stream_hit_seq      (stream_hit_seq),
+    .stream_start_seq    (stream_start_seq),
+    .stream_skip         (stream_skip),
     .stream_pass         (stream_pass),
     .stream_frame_length (stream_frame_length),
     .stream_fail         (stream_fail),
@@ -466,7 +473,8 @@ module landfall_mpl #(
     .stream_sel    (stream_sel),
     .commit_valid  (stream_commit),
     .commit_chain  (stream_chain),
-    .commit_seq    (stream_hit_seq),
+    .commit_seq    (stream_start_seq),
+    .commit_skip   (stream_skip),
     .pass_valid    (stream_pass),
     .frame_length  (stream_frame_length),
     .fail_valid    (stream_fail),

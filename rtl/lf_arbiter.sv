@@ -1,9 +1,10 @@
 // Commits the front end to the first hit made while nothing is committed and
 // follows the winner's header check. The loser runs on until the winner's
-// check is within DEPTH - 8 samples of its read position, or until it hits,
-// and then stops with its state held. A failed check lets it resume and its
-// held hit commit at once, while a passed frame, a RELEASE or a disabled
-// winner ends the commit and restarts the loser on live samples.
+// check is within DEPTH - 8 samples of its read position, and then stops with
+// its state held. A failed check lets it resume and its held hit commit at
+// once, streamed from its oldest sample still in the history, while a passed
+// frame, a RELEASE or a disabled winner ends the commit and restarts the loser
+// on live samples.
 module lf_arbiter #(
   parameter int DEPTH = 64
 ) (
@@ -35,7 +36,8 @@ module lf_arbiter #(
   output logic             evt_next,
   output logic             stream_commit,
   output logic             stream_chain,
-  output logic [15:0]      stream_hit_seq,
+  output logic [15:0]      stream_start_seq,
+  output logic [7:0]       stream_skip,
   output logic             stream_pass,
   output logic [14:0]      stream_frame_length,
   output logic             stream_fail,
@@ -46,6 +48,12 @@ module lf_arbiter #(
   localparam logic signed [16:0] STOP_BLE = 17'(63 + 8 - DEPTH);
   localparam logic signed [16:0] STOP_ZIGBEE = 17'(128 + 8 - DEPTH);
 
+  // Held hit: oldest sample kept for the stream, and the skipped samples
+  // that each protocol's header or PHR can cover
+  localparam logic [15:0] OLDEST_DISTANCE = 16'(DEPTH - 2);
+  localparam logic [15:0] KEEP_BLE = 16'(DEPTH - 2 + 64);
+  localparam logic [15:0] KEEP_ZIGBEE = 16'(DEPTH - 2 + 128);
+
   (* keep *) logic rst_local;
 
   logic        committed;
@@ -53,6 +61,8 @@ module lf_arbiter #(
   logic        decided;
   logic        passed;
   logic        held_valid;
+  logic        held_passed;
+  logic        switch_pass;
   logic        stop_latched;
   logic        writers_valid;
   logic        age_valid;
@@ -73,10 +83,13 @@ module lf_arbiter #(
   logic [15:0] loser_next;
   logic [16:0] margin;
   logic [15:0] held_age;
+  logic [15:0] held_oldest;
+  logic [7:0]  commit_skip;
   logic [1:0][15:0] next_seq;
 
   logic        commit_clk;
   logic        held_clk;
+  logic        oldest_clk;
   logic        length_clk;
   logic        track_clk;
   logic [1:0]  position_clk;
@@ -95,6 +108,13 @@ module lf_arbiter #(
   logic        held_now;
   logic [15:0] held_now_seq;
   logic        held_fresh;
+  logic        held_keep;
+  logic        held_verdict;
+  logic        held_fail;
+  logic        held_pass;
+  logic        held_decided;
+  logic [7:0]  take_skip;
+  logic        length_chain;
   logic        switch_to_loser;
   logic        drop_stale;
   logic [1:0]  candidate;
@@ -116,6 +136,7 @@ module lf_arbiter #(
   logic        decided_next;
   logic        passed_next;
   logic        held_valid_next;
+  logic        held_passed_next;
   logic        stop_latched_next;
   logic [1:0]  evt_commit_next;
   logic [1:0]  evt_fail_next;
@@ -139,16 +160,26 @@ module lf_arbiter #(
   assign end_resume  = fail & ~end_restart;
   assign continuing  = committed & ~end_restart & ~end_resume;
 
-  // Held hit, including one made in this cycle
-  // A held hit commits while its sample is at most DEPTH - 2 behind the last
-  // one written. The stream reads it a few cycles after the commit, and two
-  // more writes, at least 64 cycles, would be needed to overwrite it.
-  assign held_now     = (held_valid | hit_live[loser]) & chain_enable[loser];
-  assign held_now_seq = held_valid ? held_sample : hit_seq[loser];
-  assign held_fresh   = ~(held_valid & held_age_valid & (held_age >= 16'(DEPTH)));
+  // Held hit's own check
+  // The loser runs on after its hit, so a BLE hit can decide its header
+  // before the winner does. A failure drops the hit and a pass is kept.
+  assign held_verdict = committed & held_valid & check_done[loser];
+  assign held_fail    = held_verdict & ~check_pass[loser];
+  assign held_pass    = held_verdict & check_pass[loser];
+  assign held_decided = held_passed | held_pass;
 
-  assign switch_to_loser = end_resume & held_now & held_fresh;
-  assign drop_stale      = end_resume & held_now & ~held_fresh;
+  // Held hit, including one made in this cycle
+  // The stream starts at the held sample or, if that is gone, at the sample
+  // DEPTH - 2 behind the writer seen two cycles ago. One more write can fall
+  // before the stream reads it, and it still survives that.
+  assign held_now     = (held_valid | hit_live[loser]) & chain_enable[loser] & ~held_fail;
+  assign held_now_seq = held_valid ? held_sample : hit_seq[loser];
+  assign held_fresh   = ~(held_valid & held_age_valid & (held_age > OLDEST_DISTANCE));
+  assign held_keep    = ~(held_valid & held_age_valid & (held_age > (loser ? KEEP_ZIGBEE : KEEP_BLE)));
+  assign take_skip    = held_fresh ? 8'd0 : held_oldest[7:0] - held_sample[7:0];
+
+  assign switch_to_loser = end_resume & held_now & held_keep;
+  assign drop_stale      = end_resume & held_now & ~held_keep;
 
   // Fresh commit
   // When a commit ends in this cycle, only the old winner's hit may commit,
@@ -185,10 +216,11 @@ module lf_arbiter #(
   always_comb begin
     committed_next    = take_commit | continuing;
     winner_next       = take_commit ? take_chain : winner;
-    decided_next      = continuing & (decided | verdict);
-    passed_next       = continuing & (passed | pass);
+    decided_next      = (switch_to_loser & held_decided) | (continuing & (decided | verdict));
+    passed_next       = (switch_to_loser & held_decided) | (continuing & (passed | pass));
     held_valid_next   = take_commit ? fresh_tie
-                                    : continuing & (held_valid | hold_take) & chain_enable[loser];
+                                    : continuing & (held_valid | hold_take) & chain_enable[loser] & ~held_fail;
+    held_passed_next  = ~take_commit & continuing & held_valid & chain_enable[loser] & held_decided;
     stop_latched_next = continuing & (stop_latched | stop_due | pass);
 
     for (int c = 0; c < 2; c++) begin
@@ -211,6 +243,8 @@ module lf_arbiter #(
       decided        <= 1'b0;
       passed         <= 1'b0;
       held_valid     <= 1'b0;
+      held_passed    <= 1'b0;
+      switch_pass    <= 1'b0;
       stop_latched   <= 1'b0;
       writers_valid  <= 1'b0;
       age_valid      <= 1'b0;
@@ -230,6 +264,8 @@ module lf_arbiter #(
       decided        <= decided_next;
       passed         <= passed_next;
       held_valid     <= held_valid_next;
+      held_passed    <= held_passed_next;
+      switch_pass    <= switch_to_loser & held_decided;
       stop_latched   <= stop_latched_next;
       writers_valid  <= committed & ~take_commit;
       age_valid      <= writers_valid & committed & ~take_commit;
@@ -237,11 +273,11 @@ module lf_arbiter #(
       held_seen      <= held_valid & held_valid_next & ~take_commit;
       held_age_valid <= held_seen & held_valid & held_valid_next & ~take_commit;
       frame_due      <= continuing & passed & age_valid & (age >= {1'b0, frame_length});
-      br_stop        <= {2{committed & (stop_latched | held_valid | passed)}} & {loser, winner};
+      br_stop        <= {2{committed & (stop_latched | passed)}} & {loser, winner};
       br_restart     <= br_restart_next;
       evt_commit     <= evt_commit_next;
       evt_fail       <= evt_fail_next;
-      stream_pass    <= pass & continuing;
+      stream_pass    <= (pass & continuing) | switch_pass;
       stream_release <= released;
     end
   end
@@ -266,16 +302,21 @@ module lf_arbiter #(
 
   assign hit_ignored = restart_wait | restart_settle;
 
-  // Hit sample of the commit
+  // Hit sample and skipped samples of the commit
   lf_clock_gate commit_gate (
     .clk     (clk),
-    .enable  (take_commit),
+    .enable  (take_commit | rst_local),
     .test_en (scan_en),
     .gclk    (commit_clk)
   );
 
   always_ff @(posedge commit_clk) begin
     hit_sample <= take_seq;
+    if (rst_local) begin
+      commit_skip <= 8'd0;
+    end else begin
+      commit_skip <= switch_to_loser ? take_skip : 8'd0;
+    end
   end
 
   // Held hit sample
@@ -290,19 +331,21 @@ module lf_arbiter #(
     held_sample <= held_load_seq;
   end
 
-  // Frame length after a pass
+  // Frame length after a pass, the winner's or the held hit's
+  // A winner's pass drops the held hit, so the two share one register.
   assign length_ble    = {2'b00, check_len[0], 5'b00000} + 15'd160;
   assign length_zigbee = {check_len[1][6:0] + 8'd1, 7'b0000000};
+  assign length_chain  = pass ? winner : loser;
 
   lf_clock_gate length_gate (
     .clk     (clk),
-    .enable  (pass),
+    .enable  (pass | held_pass),
     .test_en (scan_en),
     .gclk    (length_clk)
   );
 
   always_ff @(posedge length_clk) begin
-    frame_length <= winner ? length_zigbee : length_ble;
+    frame_length <= length_chain ? length_zigbee : length_ble;
   end
 
   // Winner's age, loser's backlog and the held hit's age
@@ -323,6 +366,20 @@ module lf_arbiter #(
     lag           <= loser_writer - loser_next;
     margin        <= {1'b0, age} - {1'b0, lag};
     held_age      <= loser_writer - held_sample;
+  end
+
+  // Oldest sample for a held hit's stream
+  // It stands still in the cycle of a commit, so the stream still reads the
+  // value that the skip was taken from.
+  lf_clock_gate oldest_gate (
+    .clk     (clk),
+    .enable  (held_valid & ~take_commit),
+    .test_en (scan_en),
+    .gclk    (oldest_clk)
+  );
+
+  always_ff @(posedge oldest_clk) begin
+    held_oldest <= loser_writer - OLDEST_DISTANCE;
   end
 
   // Next sample that each branch will take
@@ -355,7 +412,8 @@ module lf_arbiter #(
 
   assign stream_commit       = |evt_commit;
   assign stream_chain        = winner;
-  assign stream_hit_seq      = hit_sample;
+  assign stream_start_seq    = (commit_skip != 8'd0) ? held_oldest : hit_sample;
+  assign stream_skip         = commit_skip;
   assign stream_frame_length = frame_length;
   assign stream_fail         = |evt_fail;
 

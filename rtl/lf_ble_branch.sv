@@ -24,6 +24,7 @@ module lf_ble_branch (
   output logic        check_done,
   output logic        check_pass,
   output logic [7:0]  check_len,
+  output logic [15:0] header,
   output logic        busy_next
 );
 
@@ -184,7 +185,8 @@ module lf_ble_branch (
     .ble_typemask   (ble_typemask),
     .check_done     (check_done),
     .check_pass     (check_pass),
-    .check_len      (check_len)
+    .check_len      (check_len),
+    .header         (header)
   );
 
 endmodule

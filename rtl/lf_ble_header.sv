@@ -14,17 +14,18 @@ module lf_ble_header (
   input  logic [15:0] ble_typemask,
   output logic        check_done,
   output logic        check_pass,
-  output logic [7:0]  check_len
+  output logic [7:0]  check_len,
+  output logic [15:0] header
 );
 
   logic        state_clk;
   logic        slice_clk;
+  logic        header_clk;
   logic        check_clk;
 
   logic        active;
   logic [5:0]  offset;
   logic [6:0]  whitening;
-  logic [15:0] header;
 
   logic        active_now;
   logic        slice;
@@ -66,7 +67,24 @@ module lf_ble_header (
 
   always_ff @(posedge slice_clk) begin
     whitening <= sync_hit ? {ble_chan[0], ble_chan[1], ble_chan[2], ble_chan[3], ble_chan[4], ble_chan[5], 1'b1} : whitening_next;
-    header <= {sample_bit ^ whitening[6], header[15:1]};
+  end
+
+  // Header register
+  // It is also read as BLE_HEADER, so it has a reset and shifts only on the
+  // sliced bits.
+  lf_clock_gate header_gate (
+    .clk     (clk),
+    .enable  (slice | rst_local),
+    .test_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (rst_local) begin
+      header <= 16'd0;
+    end else begin
+      header <= {sample_bit ^ whitening[6], header[15:1]};
+    end
   end
 
   // check

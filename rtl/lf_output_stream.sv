@@ -1,6 +1,7 @@
 // Output stream and AGC port registers. Each commit opens a context that
-// reads the committed chain's history from the hit sample on: the first K
-// samples at once, and the rest up to the frame length after a pass. A
+// reads the committed chain's history from the hit sample on, or from its
+// oldest sample still held after a skip: up to K samples from the hit at
+// once, and the rest up to the frame length after a pass. A
 // context that is still sending when the next commit comes finishes first,
 // and the new one waits in a second context. With stream_en set the stream
 // carries every new sample of the selected chain, and the commit contexts
@@ -16,6 +17,7 @@ module lf_output_stream (
   input  logic             commit_valid,
   input  logic             commit_chain,
   input  logic [15:0]      commit_seq,
+  input  logic [7:0]       commit_skip,
   input  logic             pass_valid,
   input  logic [14:0]      frame_length,
   input  logic             fail_valid,
@@ -54,6 +56,7 @@ module lf_output_stream (
   logic        waiting_decided;
   logic        waiting_ended;
   logic [15:0] waiting_seq;
+  logic [7:0]  waiting_skip;
   logic [14:0] waiting_limit;
   logic [15:0] waiting_end;
 
@@ -118,18 +121,23 @@ module lf_output_stream (
 
   // Events on the contexts
   // Verdicts and RELEASE belong to the standing commit, which is the newest
-  // context. A disabled chain sends what it has written and no more.
+  // context. A disabled chain sends what it has written and no more. A
+  // failed commit has ended too, so its last sample leaves without waiting
+  // for the next write, ahead of a held hit whose oldest sample is near
+  // the end of the history.
   assign standing_waiting = waiting_active;
   assign standing_current = current_active & ~waiting_active;
 
-  assign end_current  = (release_valid & standing_current) | (current_active & ~chain_enable[current_chain] & ~current_ended);
-  assign end_waiting  = (release_valid & standing_waiting) | (waiting_active & ~chain_enable[waiting_chain] & ~waiting_ended);
-  assign kill_current = current_active & chain_reset[current_chain];
-  assign kill_waiting = waiting_active & chain_reset[waiting_chain];
   assign fail_current = fail_valid & standing_current;
   assign pass_current = pass_valid & standing_current;
   assign fail_waiting = fail_valid & standing_waiting;
   assign pass_waiting = pass_valid & standing_waiting;
+  assign end_current  = (release_valid & standing_current) | fail_current
+                      | (current_active & ~chain_enable[current_chain] & ~current_ended);
+  assign end_waiting  = (release_valid & standing_waiting) | fail_waiting
+                      | (waiting_active & ~chain_enable[waiting_chain] & ~waiting_ended);
+  assign kill_current = current_active & chain_reset[current_chain];
+  assign kill_waiting = waiting_active & chain_reset[waiting_chain];
 
   assign current_done = kill_current
                       | (current_active & (current_count == current_limit) & (current_decided | current_ended))
@@ -210,6 +218,7 @@ module lf_output_stream (
   end
 
   // Current context: position
+  // The count is the distance from the hit sample, so it starts at the skip.
   lf_clock_gate current_position_gate (
     .clk     (clk),
     .enable  (commit_to_current | promote | current_advance),
@@ -220,10 +229,10 @@ module lf_output_stream (
   always_ff @(posedge current_position_clk) begin
     if (commit_to_current) begin
       current_seq   <= commit_seq;
-      current_count <= 15'd0;
+      current_count <= {7'd0, commit_skip};
     end else if (promote) begin
       current_seq   <= waiting_seq;
-      current_count <= 15'd0;
+      current_count <= {7'd0, waiting_skip};
     end else begin
       current_seq   <= current_seq + 16'd1;
       current_count <= current_count + 15'd1;
@@ -268,7 +277,8 @@ module lf_output_stream (
   );
 
   always_ff @(posedge waiting_seq_clk) begin
-    waiting_seq <= commit_seq;
+    waiting_seq  <= commit_seq;
+    waiting_skip <= commit_skip;
   end
 
   lf_clock_gate waiting_limit_gate (

@@ -15,6 +15,9 @@ module lf_regfile (
   input  logic [5:0]  status,
   input  logic [1:0]  evt_commit,
   input  logic [1:0]  evt_fail,
+  input  logic [7:0]  frame_skip,
+  input  logic [15:0] ble_header,
+  input  logic [7:0]  zb_phr,
   output logic        ble_en,
   output logic        zb_en,
   output logic        stream_en,
@@ -59,6 +62,9 @@ module lf_regfile (
   localparam int ADDR_ZB_LEN       = 'h0F;
   localparam int ADDR_COMMITS      = 'h10;
   localparam int ADDR_FAILS        = 'h11;
+  localparam int ADDR_FRAME_SKIP   = 'h12;
+  localparam int ADDR_BLE_HEADER   = 'h13;
+  localparam int ADDR_ZB_PHR       = 'h14;
 
   localparam logic [15:0] ID_VALUE = 16'h4C46;
 
@@ -272,6 +278,9 @@ module lf_regfile (
       8'(ADDR_STATUS):  read_value = {10'd0, status};
       8'(ADDR_COMMITS): read_value = {commit_count[1], commit_count[0]};
       8'(ADDR_FAILS):   read_value = {fail_count[1], fail_count[0]};
+      8'(ADDR_FRAME_SKIP): read_value = {8'd0, frame_skip};
+      8'(ADDR_BLE_HEADER): read_value = ble_header;
+      8'(ADDR_ZB_PHR):     read_value = {8'd0, zb_phr};
       default: begin
         if (acc_addr < 8'(REG_COUNT)) begin
           read_value = stored[acc_addr[4:0]];

@@ -420,7 +420,7 @@ module lf_zigbee_branch (
       check_len  <= 8'd0;
     end else begin
       check_pass <= (length >= zb_len_min) & (length <= zb_len_max);
-      check_len  <= {1'b0, length};
+      check_len  <= {symbol[3], length};
     end
   end
 

@@ -25,6 +25,14 @@ module landfall_tb;
   localparam int HOLD_TIMEOUT_MIN = 4 * 128 - 4;
   localparam int HOLD_LONE_MAX = 4 * 144;
 
+  // A lock without an SFD ends at the twelfth symbol boundary, in ADC samples of chain 1
+  localparam int ZIGBEE_HOLD_MAX = 4 * 12 * 64 + 8;
+
+  // Latest hold edge after the slot in which the model makes it
+  localparam int HOLD_EDGE_LATE_SLOTS = 12;
+
+  localparam int HOLD_EDGES_MAX = 4096;
+
   // Register map
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h01;
@@ -32,9 +40,13 @@ module landfall_tb;
   localparam logic [7:0] ADDR_RELEASE = 8'h03;
   localparam logic [7:0] ADDR_NCO0_LO = 8'h04;
   localparam logic [7:0] ADDR_NCO1_LO = 8'h06;
+  localparam logic [7:0] ADDR_BLE_AA_LO = 8'h08;
   localparam logic [7:0] ADDR_COMMITS = 8'h10;
   localparam logic [7:0] ADDR_FAILS = 8'h11;
-  localparam logic [7:0] ADDR_LAST = 8'h11;
+  localparam logic [7:0] ADDR_FRAME_SKIP = 8'h12;
+  localparam logic [7:0] ADDR_BLE_HEADER = 8'h13;
+  localparam logic [7:0] ADDR_ZB_PHR = 8'h14;
+  localparam logic [7:0] ADDR_LAST = 8'h14;
 
   localparam int KIND_UNUSED = 0;
   localparam int KIND_RW = 1;
@@ -124,6 +136,13 @@ module landfall_tb;
   logic [31:0] out_mem [0:OUT_WORDS_MAX-1];
   logic [31:0] commit_mem [0:COMMITS_MAX-1];
   logic [47:0] write_mem [0:WRITES_MAX-1];
+  logic [31:0] agc_mem [0:HOLD_EDGES_MAX-1];
+  logic [23:0] final_mem [0:15];
+  logic [7:0]  first_phase_mem [0:COMMITS_MAX-1];
+  int final_count = 0;
+  int hold_edge_slot [2][0:HOLD_EDGES_MAX-1];
+  bit hold_edge_value [2][0:HOLD_EDGES_MAX-1];
+  int hold_edge_count [2];
   int adc_count = 0;
   int out_count = 0;
   int commit_count = 0;
@@ -150,6 +169,9 @@ module landfall_tb;
     require_file(case_path(name, "adc"));
     require_file(case_path(name, "out"));
     require_file(case_path(name, "commits"));
+    require_file(case_path(name, "agc"));
+    require_file(case_path(name, "final"));
+    require_file(case_path(name, "frames"));
 
     // Unloaded entries keep a value that no file holds
     for (int n = 0; n < ADC_SLOTS_MAX; n++) begin
@@ -168,6 +190,18 @@ module landfall_tb;
     $readmemh(case_path(name, "adc"), adc_mem);
     $readmemh(case_path(name, "out"), out_mem);
     $readmemh(case_path(name, "commits"), commit_mem);
+    for (int n = 0; n < HOLD_EDGES_MAX; n++) begin
+      agc_mem[n] = '1;
+    end
+    for (int n = 0; n < 16; n++) begin
+      final_mem[n] = '1;
+    end
+    for (int n = 0; n < COMMITS_MAX; n++) begin
+      first_phase_mem[n] = '1;
+    end
+    $readmemh(case_path(name, "agc"), agc_mem);
+    $readmemh(case_path(name, "final"), final_mem);
+    $readmemh(case_path(name, "frames"), first_phase_mem);
 
     // ADC slots
     adc_count = 0;
@@ -218,8 +252,37 @@ module landfall_tb;
       fail($sformatf("case %s: register writes have no end mark", name));
     end
 
-    $display("case %s: %0d ADC slots, %0d output words, %0d commits, %0d register writes",
-             name, adc_count, out_count, commit_count, write_count);
+    // Hold edges of the model, ended by FFFFFFFF: slot, agc_ctrl bit, level
+    hold_edge_count[0] = 0;
+    hold_edge_count[1] = 0;
+    for (int n = 0; n < HOLD_EDGES_MAX && agc_mem[n] != 32'hFFFF_FFFF; n++) begin
+      int hold_bit;
+      if (agc_mem[n][7:4] != 4'd2 && agc_mem[n][7:4] != 4'd3) begin
+        fail($sformatf("case %s: hold edge %0d holds %h", name, n, agc_mem[n]));
+      end
+      hold_bit = int'(agc_mem[n][7:4]) - 2;
+      hold_edge_slot[hold_bit][hold_edge_count[hold_bit]] = int'(agc_mem[n][31:8]);
+      hold_edge_value[hold_bit][hold_edge_count[hold_bit]] = agc_mem[n][0];
+      hold_edge_count[hold_bit]++;
+    end
+    // Registers read at the end, ended by FFFFFF: address, value
+    final_count = 0;
+    while (final_count < 16 && final_mem[final_count] != 24'hFF_FFFF) begin
+      final_count++;
+    end
+    if (final_count == 0 || final_count == 16) begin
+      fail($sformatf("case %s: register values at the end have no entry or no end mark", name));
+    end
+
+    // Phase of each commit's first word, ended by FF
+    for (int n = 0; n < commit_count; n++) begin
+      if (first_phase_mem[n] > 8'd63) begin
+        fail($sformatf("case %s: no first phase for commit %0d", name, n));
+      end
+    end
+
+    $display("case %s: %0d ADC slots, %0d output words, %0d commits, %0d register writes, %0d and %0d hold edges",
+             name, adc_count, out_count, commit_count, write_count, hold_edge_count[0], hold_edge_count[1]);
   endtask
 
   // Register table
@@ -257,6 +320,9 @@ module landfall_tb;
     define_register(8'h0F, KIND_RW, 16'h7F05, 16'h7F7F);
     define_register(8'h10, KIND_RO, 16'h0000, 16'h0000);
     define_register(8'h11, KIND_RO, 16'h0000, 16'h0000);
+    define_register(8'h12, KIND_RO, 16'h0000, 16'h0000);
+    define_register(8'h13, KIND_RO, 16'h0000, 16'h0000);
+    define_register(8'h14, KIND_RO, 16'h0000, 16'h0000);
     reset_shadow();
   end
 
@@ -270,7 +336,8 @@ module landfall_tb;
   bit core_quiet_since_reset = 1'b0;
 
   function automatic bit read_known(input logic [7:0] address);
-    if (address == ADDR_STATUS || address == ADDR_COMMITS || address == ADDR_FAILS) begin
+    if (address == ADDR_STATUS || address == ADDR_COMMITS || address == ADDR_FAILS || address == ADDR_FRAME_SKIP
+        || address == ADDR_BLE_HEADER || address == ADDR_ZB_PHR) begin
       return core_quiet_since_reset;
     end
     return 1'b1;
@@ -296,6 +363,7 @@ module landfall_tb;
   int          cfg_reset_edges = 0;
   int          cfg_edges_since_reset = 1000;
   bit          ack_in_core_reset = 1'b0;
+  int          acks_this_request = 0;
 
   always @(posedge cfg_clk) begin
     if (cfg_monitor_on) begin
@@ -322,6 +390,17 @@ module landfall_tb;
       end
       if (!cfg_ack && cfg_ack_before && cfg_req_before && cfg_edges_since_reset > 2) begin
         fail("cfg_ack fell while cfg_req was high");
+      end
+
+      // One acknowledge for each request
+      if (cfg_req && !cfg_req_before) begin
+        acks_this_request = 0;
+      end
+      if (cfg_ack && !cfg_ack_before) begin
+        acks_this_request++;
+        if (acks_this_request > 1) begin
+          fail("cfg_ack rose twice for one request");
+        end
       end
 
       // Controller holds its request fields
@@ -450,6 +529,8 @@ module landfall_tb;
   int     out_live_intervals = 0;
   longint commit_change_cycle = 0;
   logic [3:0] agc_before = '0;
+  logic [1:0] hold_level_before = '0;
+  logic [1:0] frame_commit_before = '0;
 
   always @(posedge clk) begin
     if (monitor_on) begin
@@ -570,6 +651,106 @@ module landfall_tb;
     commit_ble_before = agc_ctrl[0];
   end
 
+  // A core reset inside a case ends the checks against the model until the next case
+  bit case_checks_on = 1'b0;
+
+  always @(negedge rst_n) begin
+    case_checks_on = 1'b0;
+  end
+
+  // Hold edges against the model, in ADC slots
+  int slot_now = 0;
+  int hold_edge_index [2];
+  int hold_edge_late_max = 0;
+
+  always @(posedge clk) begin
+    if (monitor_on && case_active && case_checks_on) begin
+      for (int hold_bit = 0; hold_bit < 2; hold_bit++) begin
+        if (agc_ctrl[2 + hold_bit] !== hold_level_before[hold_bit]) begin
+          int index;
+          index = hold_edge_index[hold_bit];
+          if (index >= hold_edge_count[hold_bit]) begin
+            fail($sformatf("case %s: %s edge to %b in slot %0d, beyond the %0d edges expected", case_name,
+                           hold_name(hold_bit), agc_ctrl[2 + hold_bit], slot_now, hold_edge_count[hold_bit]));
+          end else if (hold_edge_value[hold_bit][index] !== agc_ctrl[2 + hold_bit]
+                       || slot_now < hold_edge_slot[hold_bit][index]
+                       || slot_now > hold_edge_slot[hold_bit][index] + HOLD_EDGE_LATE_SLOTS) begin
+            fail($sformatf("case %s: %s edge %0d to %b in slot %0d, expected to %b in slot %0d to %0d", case_name,
+                           hold_name(hold_bit), index, agc_ctrl[2 + hold_bit], slot_now,
+                           hold_edge_value[hold_bit][index], hold_edge_slot[hold_bit][index],
+                           hold_edge_slot[hold_bit][index] + HOLD_EDGE_LATE_SLOTS));
+          end else if (slot_now - hold_edge_slot[hold_bit][index] > hold_edge_late_max) begin
+            hold_edge_late_max = slot_now - hold_edge_slot[hold_bit][index];
+          end
+          hold_edge_index[hold_bit]++;
+        end
+      end
+    end
+    hold_level_before = agc_ctrl[3:2];
+  end
+
+  function automatic string hold_name(input int hold_bit);
+    return hold_bit == 0 ? "hold_ble" : "hold_zigbee";
+  endfunction
+
+  // Lock without an SFD, while nothing is committed
+  int zigbee_hold_rise = -1;
+  bit zigbee_hold_committed = 1'b0;
+
+  always @(posedge clk) begin
+    if (monitor_on && case_active && case_checks_on && agc_ctrl[3]) begin
+      if (zigbee_hold_rise < 0) begin
+        zigbee_hold_rise = adc_sent;
+        zigbee_hold_committed = 1'b0;
+      end
+      if (agc_ctrl[1:0] != 2'b00) begin
+        zigbee_hold_committed = 1'b1;
+      end
+      if (!zigbee_hold_committed && adc_sent - zigbee_hold_rise > ZIGBEE_HOLD_MAX) begin
+        fail($sformatf("hold_zigbee high for %0d ADC samples with nothing committed, limit %0d",
+                       adc_sent - zigbee_hold_rise, ZIGBEE_HOLD_MAX));
+      end
+    end else begin
+      zigbee_hold_rise = -1;
+    end
+  end
+
+  // Frame words: each commit's stream opens at the phase of its first sample
+  // (0 unless samples were skipped) and then counts up
+  bit frame_check_on = 1'b1;
+  int frame_starts_pending = 0;
+  int frame_starts = 0;
+  int frame_protocol = 0;
+  int frame_phase = 0;
+  int frame_first_phase = 0;
+
+  always @(posedge clk) begin
+    if (monitor_on && case_active && stream_mode) begin
+      frame_check_on = 1'b0;
+    end
+    if (monitor_on && case_active && case_checks_on && frame_check_on) begin
+      for (int bit_index = 0; bit_index < 2; bit_index++) begin
+        if (agc_ctrl[bit_index] && !frame_commit_before[bit_index]) begin
+          frame_starts_pending++;
+        end
+      end
+      if (out_valid && out_data[25:24] != 2'd0) begin
+        if (frame_starts_pending > 0 && frame_starts < COMMITS_MAX
+            && out_data[31:26] == first_phase_mem[frame_starts][5:0]) begin
+          frame_starts_pending--;
+          frame_starts++;
+          frame_first_phase = int'(out_data[31:26]);
+        end else if (int'(out_data[25:24]) != frame_protocol || int'(out_data[31:26]) != (frame_phase + 1) % 64) begin
+          fail($sformatf("case %s: frame word %h at phase %0d of protocol %0d follows phase %0d of protocol %0d",
+                         case_name, out_data, out_data[31:26], out_data[25:24], frame_phase, frame_protocol));
+        end
+        frame_protocol = int'(out_data[25:24]);
+        frame_phase = int'(out_data[31:26]);
+      end
+    end
+    frame_commit_before = agc_ctrl[1:0];
+  end
+
   // Watchdog
   longint watchdog_cycles = 200000;
 
@@ -631,6 +812,7 @@ module landfall_tb;
 
   task automatic send_slot(input int slot);
     @(negedge clk);
+    slot_now = slot;
     if (!adc_mem[slot][20]) begin
       adc_i = adc_mem[slot][9:0];
       adc_q = adc_mem[slot][19:10];
@@ -677,6 +859,13 @@ module landfall_tb;
     commit_index = 0;
     out_last_cycle = -1;
     adc_sent = 0;
+    slot_now = 0;
+    hold_edge_index[0] = 0;
+    hold_edge_index[1] = 0;
+    frame_starts_pending = 0;
+    frame_starts = 0;
+    frame_check_on = 1'b1;
+    case_checks_on = 1'b1;
     next_write = 0;
     apply_writes(0);
     repeat (64) @(negedge clk);
@@ -700,12 +889,36 @@ module landfall_tb;
     if (commit_index != commit_count) begin
       fail($sformatf("case %s: %0d of %0d commits seen", case_name, commit_index, commit_count));
     end
+    for (int hold_bit = 0; hold_bit < 2; hold_bit++) begin
+      if (hold_edge_index[hold_bit] != hold_edge_count[hold_bit]) begin
+        fail($sformatf("case %s: %0d of %0d %s edges seen", case_name, hold_edge_index[hold_bit],
+                       hold_edge_count[hold_bit], hold_name(hold_bit)));
+      end
+    end
+    if (frame_check_on && frame_starts_pending != 0) begin
+      fail($sformatf("case %s: %0d commits sent no first word", case_name, frame_starts_pending));
+    end
 
     // Counters and status agree with the pins
     reg_read(ADDR_COMMITS, value);
     if (value !== {8'(zigbee_commits_expected), 8'(ble_commits_expected)}) begin
       fail($sformatf("case %s: COMMITS expected %h, seen %h", case_name,
                      {8'(zigbee_commits_expected), 8'(ble_commits_expected)}, value));
+    end
+    // The last commit's skip is the phase of its first word
+    if (frame_check_on && commit_count > 0) begin
+      reg_read(ADDR_FRAME_SKIP, value);
+      if (value[15:8] !== 8'h00 || int'(value[5:0]) != frame_first_phase) begin
+        fail($sformatf("case %s: FRAME_SKIP %h, but the last commit's first word has phase %0d", case_name, value,
+                       frame_first_phase));
+      end
+    end
+    for (int n = 0; n < final_count; n++) begin
+      cfg_access(1'b0, final_mem[n][23:16], 16'h0000, value);
+      if (value !== final_mem[n][15:0]) begin
+        fail($sformatf("case %s: register %h expected %h at the end, seen %h", case_name, final_mem[n][23:16],
+                       final_mem[n][15:0], value));
+      end
     end
     reg_read(ADDR_STATUS, value);
     if (value[0] !== (agc_ctrl[0] || agc_ctrl[1]) || (value[0] && value[1] !== agc_ctrl[1])
@@ -714,6 +927,7 @@ module landfall_tb;
     end
     case_active = 1'b0;
     $display("case %s: %0d output words and %0d commits match", case_name, out_count, commit_count);
+    $display("case %s: hold edges at most %0d slots after the model", case_name, hold_edge_late_max);
   endtask
 
   task automatic run_case(input string name);
@@ -1086,12 +1300,96 @@ module landfall_tb;
     for (int offset = 0; offset < 4; offset++) begin
       access_after_core_reset(offset);
     end
+    reset_across_acknowledge();
     check_all_registers();
 
     // Register port reset alone, with the case compared in full
     begin_case(nth_case(case_list, 0));
     cfg_resets_in_traffic();
     finish_case();
+  endtask
+
+  // Core reset across the acknowledge crossing
+  localparam real CORE_RESET_NS = 1000.0;
+  localparam real RESET_STEP_NS = 1.0;
+  localparam real RESET_FIRST_NS = 10.0;
+  localparam int RESET_STEPS = 90;
+  localparam logic [15:0] HELD_VALUE = 16'h1234;
+
+  // rst_n falls a given time after cfg_req rises for a read
+  task automatic read_across_reset(input real delay_ns, output logic [15:0] value);
+    fork
+      cfg_access(1'b0, ADDR_BLE_AA_LO, 16'h0000, value);
+      begin
+        @(posedge cfg_req);
+        #(delay_ns);
+        ack_in_core_reset = 1'b0;
+        rst_n = 1'b0;
+        #(CORE_RESET_NS);
+        rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // The sweep moves the reset from before the core takes the read to after
+  // cfg_ack has risen, so it must see both outcomes
+  task automatic reset_across_acknowledge();
+    logic [15:0] value;
+    int held_count;
+    int reset_count;
+    int inside_count;
+    held_count = 0;
+    reset_count = 0;
+    inside_count = 0;
+    extend_watchdog(longint'(RESET_STEPS * 2 * (CORE_RESET_NS + 2000.0) / period_ns) + 100000);
+
+    for (int step = 0; step < RESET_STEPS; step++) begin
+      reg_write(ADDR_BLE_AA_LO, HELD_VALUE);
+      read_across_reset(RESET_FIRST_NS + step * RESET_STEP_NS, value);
+      if (value !== HELD_VALUE && value !== reg_reset[ADDR_BLE_AA_LO]) begin
+        fail($sformatf("read with rst_n falling %.1f ns after cfg_req: %h, never held (%h or %h)",
+                       RESET_FIRST_NS + step * RESET_STEP_NS, value, HELD_VALUE, reg_reset[ADDR_BLE_AA_LO]));
+      end
+
+      // An acknowledge inside the reset answers an access performed before it
+      if (ack_in_core_reset) begin
+        inside_count++;
+        if (value !== HELD_VALUE) begin
+          fail($sformatf("read acknowledged inside a core reset returns %h, expected %h", value, HELD_VALUE));
+        end
+      end
+      if (value === HELD_VALUE) begin
+        held_count++;
+      end else begin
+        reset_count++;
+      end
+      reset_shadow();
+      core_quiet_since_reset = 1'b1;
+      reg_check(ADDR_BLE_AA_LO);
+    end
+    $display("reads across a core reset: %0d held value, %0d reset value, %0d acknowledged inside the reset",
+             held_count, reset_count, inside_count);
+    if (held_count == 0 || reset_count == 0 || inside_count == 0) begin
+      fail("the reset sweep missed the acknowledge crossing");
+    end
+
+    // Read raised while the core is in reset waits for its end
+    reg_write(ADDR_BLE_AA_LO, HELD_VALUE);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_shadow();
+    repeat (2) @(negedge cfg_clk);
+    raise_request(1'b0, ADDR_BLE_AA_LO, 16'h0000);
+    no_ack_for(10, "for a read raised during a core reset");
+    #(CORE_RESET_NS / 2.0);
+    rst_n = 1'b1;
+    wait_ack(1'b1, "read raised during a core reset");
+    value = cfg_rdata;
+    cfg_req = 1'b0;
+    wait_ack(1'b0, "read raised during a core reset");
+    if (value !== reg_reset[ADDR_BLE_AA_LO]) begin
+      fail($sformatf("read raised during a core reset: expected %h, seen %h", reg_reset[ADDR_BLE_AA_LO], value));
+    end
   endtask
 
   // Main sequence

@@ -1,6 +1,9 @@
 import pytest
 
 from model import gen_cases
+from model import registers
+from model.listener import Listener
+from model.listener import frame_length
 
 
 @pytest.mark.parametrize("depth", [48, 64])
@@ -53,11 +56,87 @@ def test_held_hit_at_the_age_limit_commits():
     assert not result.notes
 
 
-def test_held_hit_one_older_is_dropped():
+def test_held_hit_one_older_commits_with_a_skip():
     _, _, result = gen_cases.build("replay_held")
     held = [event[3] for event in result.events if event[2] == "held"]
-    dropped = [event[3] for event in result.events if event[2] == "dropped"]
     zigbee_checks = [frame.check for frame in result.frames if frame.chain == 1]
     assert zigbee_checks[1] - held[1] == 64 - 1
-    assert held[1] in dropped
-    assert result.commits == [2, 1, 2, 1, 2, 2]
+    frame = next(frame for frame in result.frames if frame.hit == held[1])
+    assert frame.passed and frame.skip == 2
+    assert result.commits == [2, 1, 2, 1, 1, 2, 2]
+
+
+def held_ble(lag, pdu_type=0):
+    """A BLE hit lag samples after the SFD of an 802.15.4 frame whose PHR fails."""
+    if pdu_type == 0:
+        builder, _, _ = gen_cases.held_pairs(5200, 111, [400], [lag])
+    else:
+        builder = gen_cases.Builder(5200, 131, gen_cases.setup())
+        builder.zigbee(400, b"", length=2)
+        builder.ble(400 + 2560 + 4 * lag - 656, pdu_type=pdu_type, payload=gen_cases.ble_payload(6, 3))
+    listener = Listener()
+    result = listener.run(*builder.case())
+    return listener, result
+
+
+def test_held_ble_hit_streams_from_the_oldest_sample():
+    listener, result = held_ble(5)
+    zigbee, ble = result.frames
+    assert result.commits == [2, 1] and not zigbee.passed and ble.passed
+    assert ble.hit == zigbee.hit + 5
+    # the branch ran on past its hit and checked its header before the PHR failed
+    stops = [event[3] for event in result.events if event[2] == "stopped" and event[1] == 0]
+    assert stops[0] == zigbee.check - (64 - 8)
+    assert ble.skip == zigbee.check + 1 - (64 - 2) - ble.hit == 62
+    assert listener.registers.read(registers.FRAME_SKIP) == 62
+    words = result.words[128:]
+    assert len(words) == frame_length(0, ble.length) - ble.skip
+    for k in (0, 1, 2, 100):
+        s = ble.hit + ble.skip + k
+        assert words[k] & 0xFFF == int(ble.epoch.yi[s]) & 0xFFF
+        assert (words[k] >> 12) & 0xFFF == int(ble.epoch.yq[s]) & 0xFFF
+        assert words[k] >> 26 == (ble.skip + k) % 64
+    header = listener.registers.read(registers.BLE_HEADER)
+    assert header & 0xF == 0 and header >> 8 == ble.length == 6
+
+
+def test_held_ble_hit_checked_after_the_failure():
+    _, result = held_ble(40)
+    zigbee, ble = result.frames
+    assert result.commits == [2, 1] and ble.passed
+    # its check sample lies past the stop point, so it is decided during catch-up
+    assert ble.check >= zigbee.check - (64 - 8) and ble.skip == 27
+
+
+def test_held_hit_beyond_its_header_is_dropped():
+    _, result = held_ble(3)
+    assert result.commits == [2, 1] and result.frames[1].skip == 64
+    _, result = held_ble(2)
+    assert result.commits == [2]
+    assert result.notes[0].endswith("held hit at sample 737 needs 65 skipped samples, dropped")
+
+
+def test_held_hit_dropped_by_its_own_check():
+    _, result = held_ble(5, pdu_type=7)
+    held = [event for event in result.events if event[2] == "held"]
+    dropped = [event for event in result.events if event[2] == "dropped"]
+    assert result.commits == [2] and len(held) == 1 and dropped[0][3] == held[0][3]
+    # the drop comes with the held hit's check, before the 802.15.4 check
+    assert dropped[0][0] < result.frames[0].check * 4 + 31
+
+
+def test_zigbee_loser_catches_up_between_ble_hits():
+    """Two rejected BLE hits 160 samples apart, the closest the branch allows, over an 802.15.4 frame."""
+    builder = gen_cases.Builder(7000, 301, gen_cases.setup())
+    builder.zigbee(300, gen_cases.zb_payload(5, 9), offset=30e3)
+    first = 300 + 2560 - 16 * 80 - 64 - 80 - 300
+    end = builder.ble(first, bits=40)
+    builder.ble(end, pdu_type=7, payload=gen_cases.ble_payload(6, 10))
+    result = Listener().run(*builder.case())
+    assert result.commits == [1, 1, 2]
+    first_ble, second_ble, zigbee = result.frames
+    assert second_ble.hit - first_ble.hit == 160
+    assert not first_ble.passed and not second_ble.passed and zigbee.passed
+    stops = [event[3] for event in result.events if event[2] == "stopped" and event[1] == 1]
+    assert stops == [first_ble.check - (64 - 8), second_ble.check - (64 - 8)]
+    assert not result.notes
