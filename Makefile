@@ -67,12 +67,6 @@ slvt-final: flow-asap7-final
 checks-selftest: flow-ihp-gp flow-asap7-gp
 	bash checks/selftest.sh ihp $(call flow_results,ihp)/3_3_place_gp.odb $(call flow_results,asap7)/3_3_place_gp.odb
 
-# IHP ECO on the routed database: reads 5_3_fillcell.odb and writes
-# 5_route.odb, ahead of the final stage
-.PHONY: eco-ihp
-eco-ihp:
-	$(call flow_make,ihp) RUN_SCRIPT=$(abspath flow/scripts/eco_ihp.tcl) RUN_LOG_NAME_STEM=5_4_eco run
-
 # CI: both kits to global placement side by side, then the checks
 ci: model-test
 	$(MAKE) --no-print-directory -j 2 flow-ihp-gp flow-asap7-gp

@@ -85,9 +85,12 @@ Floorplan
 ---------
 
 Both outlines are 1.6:1 with the long side south and are sized by the flow
-from the synthesized cell area, counted with every flop as its scan twin, at
-58% utilization. The derived outline for each kit, and the utilization
-measured after placement, are in ``runs/``.
+from the synthesized cell area, counted with every flop as its scan twin.
+The 58% target holds for the final layout, so the outline also counts the
+area that the clock tree, hold buffers and repair add after placement: 13%
+on IHP and 17% on ASAP7, as the first passes measured. The placed design
+then fills about 51% and the routed one about 58%. The derived outline for
+each kit and the utilization at each stage are in ``runs/``.
 
 =====================  ==================  ===========================  ==================
 Band                   West                Centre                       East
@@ -133,11 +136,34 @@ swapped for its scan twin in the floorplan hook (on IHP before the power
 grid), and the chains are stitched by location after global placement. The
 ``cfg_clk`` flops form one segment at the head of chain 0, right after its
 ``scan_in``, followed by a lockup latch that ``cfg_clk`` opens while low,
-into the ``clk`` flops: in shift mode the small ``cfg_clk`` tree arrives far
-earlier than the ``clk`` tree. The reset synchronizers' flops are left out,
+into the ``clk`` flops. The reset synchronizers' flops are left out,
 no chain ends on a synchronizer's first stage, and every chain ends on a
 ``clk`` flop. ``scan_en`` drives every scan enable and every clock gate's
 test enable. ASAP7's scan flop has only QN, so its chains invert.
 
 Flat timing across a hierarchy does not apply, because the block is one flat
 level.
+
+Clock tree and closure
+----------------------
+
+Both trees are built by the flow's tree builder, on IHP with leaf clusters
+of 8 and trunk buffers every 100 um, because Liberty's fanout limit of 8
+binds clock pins too, and on ASAP7 with clock wires estimated on M5. The few
+H-tree roots that still drive 16 gates are split by a twin buffer before
+repair. In shift mode the tester drives ``clk`` and ``cfg_clk`` from one
+source, and the small ``cfg_clk`` tree would clock its registers about 2 ns
+(IHP) or 300 ps (ASAP7) ahead of the core's. A chain of buffers at the
+``cfg_clk`` root therefore brings its mean arrival to within half a buffer
+of ``clk``'s, and the flow keeps the hold checks between the two clocks,
+which only the functional mode waives.
+
+The constraints are read again once the tree is built, so that the port
+budgets count from the mean clock arrival, and setup and hold are repaired
+at the slow and fast corners with a hold margin. The last violations are
+fixed on the routed database by the ``eco`` stage. It extracts parasitics,
+gives early port registers buffers at their clock pins until all are within
+half of sign-off's port skew limit of the latest one, repairs slew and
+capacitance with a 20% margin and setup with a margin (sign-off reads the
+slow corner with 12% more capacitance than the extraction), repairs hold,
+places only the new and resized cells, and routes the changed nets again.

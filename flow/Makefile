@@ -76,6 +76,7 @@ $(call flow_results,$(1))/$(flow_product_$(2)): $(call flow_work,$(1))/stamps/$(
   | $(if $(flow_before_$(2)),$(call flow_results,$(1))/$(flow_product_$(flow_before_$(2))))
 	rm -f $$@
 	$(call flow_make,$(1)) $(flow_steps_$(2))
+	test -f $$@
 endef
 
 $(foreach kit,$(FLOW_KITS),$(eval $(call flow_stamps,$(kit))))

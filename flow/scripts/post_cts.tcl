@@ -51,6 +51,12 @@ while {$gap > 0.5 * $step && $count < 60} {
 }
 puts [format "Balance: %d buffers, gap %.3f" $count $gap]
 
+# Port register skew
+if {[info exists ::env(LANDFALL_PORT_SKEW)]} {
+  source $::env(LANDFALL_SCRIPTS)/port_skew.tcl
+  balance_port_registers $block
+}
+
 # Port budgets
 # The budgets count from the mean clock arrival at the registers, which
 # exists only now. Reading the constraints again gives each port delay its
@@ -58,6 +64,17 @@ puts [format "Balance: %d buffers, gap %.3f" $count $gap]
 set ::clock_tree_built 1
 read_sdc $::env(LANDFALL_SDC)
 estimate_parasitics -placement
+
+# Margins for sign-off
+# Sign-off reads the slow corner with 12% more wire capacitance than the
+# flow's extraction, which left one long net of the second pass 0.35 ns and
+# 60 ps of slew worse there than in the flow's own report.
+if {[info exists ::env(LANDFALL_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(LANDFALL_SLEW_MARGIN) -cap_margin $::env(LANDFALL_SLEW_MARGIN)
+}
+if {[info exists ::env(LANDFALL_SETUP_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(LANDFALL_SETUP_MARGIN)
+}
 
 # Setup and hold repair at both corners, then legal placement again
 repair_timing_helper
