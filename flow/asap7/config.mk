@@ -78,7 +78,7 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # Clock tree
 # Each repair may swap cells to SLVT, so the share is checked after each.
 # After the tree, port registers are held to half of sign-off's port skew
-# limit (30 ps), and the repair keeps 20% of slew and capacitance and 10 ps
+# limit (30 ps) of the mean arrival, and the repair keeps 20% of slew and capacitance and 10 ps
 # of setup for sign-off's extraction margin.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANDFALL_SCRIPTS)/post_cts_asap7.tcl

@@ -72,16 +72,17 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree too: leaf clusters of 8 at most,
 # and buffers along the trunk every 100 um. After the tree, port registers
-# are held to half of sign-off's port skew limit (0.3 ns), and the repair
-# keeps 20% of slew and capacitance and 0.1 ns of setup for sign-off's
-# extraction margin.
+# are held to half of sign-off's port skew limit (0.3 ns) of the mean
+# arrival, and the repair keeps 20% of slew and capacitance and 0.2 ns of
+# setup for sign-off's extraction margin (0.1 ns left a crossing path 33 ps
+# short at sign-off).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANDFALL_SCRIPTS)/post_cts.tcl
 export LANDFALL_PORT_SKEW = 0.3
 export LANDFALL_SLEW_MARGIN = 20
-export LANDFALL_SETUP_MARGIN = 0.1
+export LANDFALL_SETUP_MARGIN = 0.2
 export LANDFALL_BALANCE_BUFFER = sg13g2_buf_2
 
 # Routing

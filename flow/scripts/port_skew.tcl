@@ -46,9 +46,47 @@ proc port_registers {block clock} {
 
 
 # Sign-off holds the registers on port paths to within LANDFALL_PORT_SKEW of
-# their mean clock arrival. Gated and free branches of the tree spread them
-# wider, so each early register gets buffers at its clock pin until it is
-# within half that limit of the latest one.
+# the mean clock arrival of all the clock's registers. Gated branches put
+# them up to 0.4 ns (IHP) from that mean. A late register's clock pin moves
+# up the tree, one buffer at a time, while that buffer has room under the
+# fanout limit, and an early one gets buffers at its clock pin, until each
+# is within half the limit of the mean.
+proc register_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc move_up {block iterm} {
+  set driver NULL
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  if {![get_property [lindex [get_lib_cells */[[$buffer getMaster] getName]] 0] is_buffer]} {
+    return 0
+  }
+  foreach input [$buffer getITerms] {
+    if {[$input isInputSignal]} {
+      break
+    }
+  }
+  set upper [$input getNet]
+  set loads 0
+  foreach other [$upper getITerms] {
+    incr loads [$other isInputSignal]
+  }
+  if {[info exists ::env(LANDFALL_MAX_FANOUT)] && $loads + 1 > $::env(LANDFALL_MAX_FANOUT)} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $upper
+  return 1
+}
+
 proc balance_port_registers {block} {
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {$::env(LANDFALL_PORT_SKEW) / 2.0}]
@@ -58,18 +96,36 @@ proc balance_port_registers {block} {
     if {![dict size $registers]} {
       continue
     }
-    for {set round 0} {$round < 12} {incr round} {
-      set arrivals [dict create]
-      dict for {name pin} $registers {
-        dict set arrivals $name [get_property $pin arrival_max_rise]
+    set mean [mean_arrival $clock]
+
+    # Late registers up the tree
+    set moved 0
+    dict for {name pin} $registers {
+      set iterm [[$block findInst $name] findITerm [get_property $pin lib_pin_name]]
+      while {[register_arrival $pin] > $mean + $band && [move_up $block $iterm]} {
+        incr moved
+        estimate_parasitics -placement
       }
-      set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-      set early [dict filter $arrivals script {name arrival} {expr {$arrival < $latest - $band}}]
-      puts [format "Port skew: %s, %d registers, latest %.3f, %d early" $clock [dict size $registers] $latest [dict size $early]]
-      if {![dict size $early]} {
+    }
+
+    # Early registers behind buffers
+    for {set round 0} {$round < 12} {incr round} {
+      set early {}
+      set late 0
+      dict for {name pin} $registers {
+        set arrival [register_arrival $pin]
+        if {$arrival < $mean - $band} {
+          lappend early $name
+        } elseif {$arrival > $mean + $band} {
+          incr late
+        }
+      }
+      puts [format "Port skew: %s, %d registers, mean %.3f, %d moves up, %d early, %d late" \
+        $clock [dict size $registers] $mean $moved [llength $early] $late]
+      if {![llength $early]} {
         break
       }
-      dict for {name arrival} $early {
+      foreach name $early {
         set box [[$block findInst $name] getBBox]
         insert_buffer -buffer_cell $::env(LANDFALL_BALANCE_BUFFER) -load_pins [get_full_name [dict get $registers $name]] \
           -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
