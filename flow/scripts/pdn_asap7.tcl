@@ -24,7 +24,7 @@ set mesh_pitch 10.26
 # and M9 stand 0.114 um apart, as the deck wants.
 define_pdn_grid -name straps -voltage_domains CORE -pins M9
 add_pdn_stripe -grid straps -layer M8 -width 0.144 -pitch $mesh_pitch -offset 2.835
-add_pdn_stripe -grid straps -layer M9 -width 1.6 -pitch $strap_pitch -offset 2.5
+add_pdn_stripe -grid straps -layer M9 -width 1.6 -pitch $strap_pitch -offset 2.5 -extend_to_boundary
 add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 pdngen -reset
@@ -32,10 +32,12 @@ pdngen -reset
 # M1 and M2 rails
 # Each rail meets every M9 strap of its net through a stack two cuts wide,
 # which keeps M3 to M7 open for signals. The flow runs pdngen on this grid.
+# The M9 straps run to the die edge: ending at the core's edge, they left the
+# top row's VDD rail without a stack, and 161 cells unconnected.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name rails -voltage_domains CORE -pins M9
 add_pdn_stripe -grid rails -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid rails -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid rails -layer M9 -width 1.6 -pitch $strap_pitch -offset 2.5
+add_pdn_stripe -grid rails -layer M9 -width 1.6 -pitch $strap_pitch -offset 2.5 -extend_to_boundary
 add_pdn_connect -grid rails -layers {M1 M2}
 add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
