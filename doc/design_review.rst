@@ -93,8 +93,8 @@ the test or run that covers it, and that cover's last result.
      - high
      - Outline sized from the area of the first synthesis, each history in
        half of the north band, ties shared.
-     - Outline from the first synthesis's area; floorplan check in CI: 58.0%
-       (IHP) and 59.1% (ASAP7) after placement.
+     - Outline from the first synthesis's area and the growth after
+       placement; final layouts at 58.5% (IHP) and 58.9% (ASAP7).
    * - DR-9
      - Unit gates at the root took their enables from flops across the die.
        On IHP the history gate's enable returns about 1.25 mm and meets its
@@ -102,8 +102,11 @@ the test or run that covers it, and that cover's last result.
      - medium
      - The unit gates and their enable registers sit at the clock entry, and
        each unit's valid copies sit behind its unit gate.
-     - Gating checks in IHP sign-off timing: pass. Idle power 3.8% (IHP) and
-       5.2% (ASAP7) of the workload on the trial placements.
+     - Gating checks in sign-off timing on both final layouts: pass. Idle
+       power 18.8% (IHP) and 18.7% (ASAP7) of the workload on the final
+       layouts, against 3.8% and 5.2% on the trial placements without a
+       tree: the free-running part of the clock tree, not the gate
+       enables, now holds most of it.
    * - DR-10
      - ``hold_ble`` had no detector behind it, so hold could never rise
        before commit.

@@ -108,11 +108,110 @@ figure does not exist at that stage.
      - .
      - 11,755 after pass 1
      - .
+   * - IHP second pass, clock tree (``ihp_second_pass``)
+     - +0.015 ns
+     - 0
+     - +0.080 ns
+     - .
+     - .
+     - 1,167,599 um2, 58%
+   * - IHP second pass, global route
+     - +0.009 ns
+     - 0
+     - +0.080 ns
+     - 0
+     - .
+     - 58%
+   * - IHP second pass, detailed route
+     - +0.17 ns (final report)
+     - 0
+     - .
+     - .
+     - 0 (from 14,684, 5 passes)
+     - 1,174,441 um2, 58%
+   * - IHP second pass, sign-off
+     - -0.184 ns
+     - -0.184 ns
+     - met in both modes
+     - .
+     - .
+     - 58%
+   * - IHP final RTL run 3, clock tree (``ihp_final``)
+     - +0.12 ns
+     - 0
+     - +0.08 ns
+     - .
+     - .
+     - .
+   * - IHP final RTL run 3, detailed route
+     - +0.25 ns (final report)
+     - 0
+     - .
+     - .
+     - 0 (from 14,792, 7 passes)
+     - 1,189,914 um2, 58.6%
+   * - IHP final RTL run 3, sign-off
+     - -0.033 ns
+     - -0.033 ns
+     - met in both modes
+     - .
+     - .
+     - 58.6%
+   * - IHP final RTL run 4, clock tree
+     - +0.20 ns
+     - 0
+     - +0.08 ns
+     - .
+     - .
+     - .
+   * - IHP final RTL run 4, detailed route
+     - +0.15 ns (final report)
+     - 0
+     - .
+     - .
+     - 0 (from 14,575, 6 passes)
+     - 58.5%
+   * - IHP final RTL run 4, sign-off
+     - -0.139 ns
+     - -0.154 ns
+     - -7.8 ps (fast)
+     - .
+     - .
+     - 58.5%
+   * - ASAP7 final RTL, clock tree (``asap7_final``)
+     - +44.3 ps
+     - 0
+     - +6.0 ps
+     - .
+     - .
+     - 8,208 um2, 56%
+   * - ASAP7 final RTL, global route
+     - +5.6 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - .
+     - 8,639 um2, 59%
+   * - ASAP7 final RTL, detailed route
+     - +42.3 ps (final report)
+     - 0
+     - .
+     - .
+     - 0 (from 11,655, 7 passes)
+     - 8,639 um2, 58.9%
+   * - ASAP7 final RTL, sign-off
+     - met
+     - 0
+     - -5.9 ps (SS), -3.1 ps (FF)
+     - .
+     - .
+     - 58.9%
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.
 
-Pictures: ``ihp/layout.png`` is the IHP first pass after detailed routing,
-``asap7/placed.png`` the ASAP7 first pass after detailed placement (KLayout
-from the placed DEF, with the M8 and M9 straps over the rows), and
-``asap7/congestion.png`` the ASAP7 run 1 global route.
+Pictures, from ``runs/pictures.py``: ``ihp/layout.png`` and
+``asap7/layout.png`` are the final RTL's routed layouts (KLayout from the
+GDS; on ASAP7 the cells' threshold-voltage layers cover most of the core),
+and ``ihp/congestion.png`` and ``asap7/congestion.png`` the share of
+routing tracks that global route used in each tile of the same runs.
