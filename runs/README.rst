@@ -215,3 +215,7 @@ Pictures, from ``runs/pictures.py``: ``ihp/layout.png`` and
 GDS; on ASAP7 the cells' threshold-voltage layers cover most of the core),
 and ``ihp/congestion.png`` and ``asap7/congestion.png`` the share of
 routing tracks that global route used in each tile of the same runs.
+
+``signoff.csv`` holds the main figures of the last recorded sign-off run of
+each level, written by ``signoff run ... --record`` (ASAP7 final RTL; IHP
+run 4 is added when its run completes with the record).
