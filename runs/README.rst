@@ -216,6 +216,9 @@ GDS; on ASAP7 the cells' threshold-voltage layers cover most of the core),
 and ``ihp/congestion.png`` and ``asap7/congestion.png`` the share of
 routing tracks that global route used in each tile of the same runs.
 
-``signoff.csv`` holds the main figures of the last recorded sign-off run of
-each level, written by ``signoff run ... --record`` (ASAP7 final RTL; IHP
-run 4 is added when its run completes with the record).
+``signoff.csv`` holds the main figures of the last recorded sign-off run,
+written by ``signoff run ... --record``: the ASAP7 final RTL. It has no IHP
+rows, because the run 4 sign-off was still in its DRC deck (one KLayout
+deck at 50 minutes) when this landed, and the record is written only at a
+run's end. Every other IHP check of run 4 had finished, with the figures in
+``ihp/signoff_summary.txt``.

@@ -56,7 +56,7 @@ not been rebuilt with it.
 | Operand isolation | every multiplier and tree | 11 of 11 checks pass on both kits | `checks/gating.py` |
 | Scan | 8 chains balanced to one flop | 1,240 to 1,241 flops; all 8 chains shift intact on both final netlists | `checks/floorplan.py --final`, `checks/scan_shift.py` |
 | Cells | about 29,000 (IHP), 46,000 (ASAP7) | 47,847 and 46,382 logic cells | synthesis of the final RTL |
-| DRC and LVS | IHP clean, no waiver; ASAP7 no class beyond a stock block's | IHP: LVS clean; DRC of run 4 still running when this was written (run 1's layout, same flow and deck, had 0 markers). ASAP7: DRC passes (17,569 markers in 15 rules that stock blocks break too, on 36 of 160 windows); LVS opens on VDD and VSS from the grid, open | sign-off, both kits |
+| DRC and LVS | IHP clean, no waiver; ASAP7 no class beyond a stock block's | IHP: LVS clean; the DRC deck of run 4 had not finished at landing (run 1's layout had 0 markers). ASAP7: DRC passes (17,569 markers in 15 rules that stock blocks break too, on 36 of 160 windows); LVS opens on VDD and VSS from the grid, open | sign-off, both kits |
 | Coverage | 90% of lines and branches | passes on both levels; 6 points unreached (sign-off's list) | sign-off's coverage check, final runs |
 
 The cell estimate for IHP was not met: the kit has no full-adder cell and
