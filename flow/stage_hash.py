@@ -36,6 +36,7 @@ OWN = {
     "LANDFALL_SCAN_CHAINS": "gp",
     "LANDFALL_SDC": "cts",
     "LANDFALL_BALANCE_BUFFER": "cts",
+    "LANDFALL_DELAY_BUFFER": "cts",
     "LANDFALL_PORT_SKEW": "cts",
     "LANDFALL_SLEW_MARGIN": "cts",
     "LANDFALL_SETUP_MARGIN": "cts",

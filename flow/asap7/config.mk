@@ -22,12 +22,14 @@ export LANDFALL_SDC = $(SDC_FILE)
 
 # Corners
 # Setup is repaired at the slow corner and hold at both. Synthesis maps
-# against the slow corner (the platform's default is the fast one).
+# against the slow corner (the platform's default is the fast one). Sign-off
+# read hold up to 12 ps worse than the flow's estimate on the first pass,
+# which a margin of 6 ps left 3 to 6 ps short on four endpoints.
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN = 6
+export HOLD_SLACK_MARGIN = 12
 
 # Cells
 # The first threshold named gives the flops and the clock buffers. SLVT is
@@ -80,6 +82,13 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # After the tree, port registers are held to half of sign-off's port skew
 # limit (30 ps) of the mean arrival, and the repair keeps 20% of slew and capacitance and 10 ps
 # of setup for sign-off's extraction margin.
+#
+# The tree is built of BUFx12, not the platform's BUFx24, and the chains that
+# balance gated against free branches are rebuilt of BUFx2 but their last
+# buffer (delay_chains.tcl): on the first pass the free-running chains of
+# BUFx24 set idle power at 18.7% of the workload.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export LANDFALL_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANDFALL_SCRIPTS)/post_cts_asap7.tcl
 export LANDFALL_PORT_SKEW = 30

@@ -76,8 +76,15 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # arrival, and the repair keeps 20% of slew and capacitance and 0.2 ns of
 # setup for sign-off's extraction margin (0.1 ns left a crossing path 33 ps
 # short at sign-off).
+#
+# The tree is built of sg13g2_buf_8, not sg13g2_buf_16, and the chains that
+# balance gated against free branches are rebuilt of sg13g2_buf_2 but their
+# last buffer (delay_chains.tcl): on run 4, 318 sg13g2_buf_16 in these chains
+# drew 3.69 of the 6.22 mW of idle power, 18.8% of the workload.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_8
+export LANDFALL_DELAY_BUFFER = sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANDFALL_SCRIPTS)/post_cts.tcl
 export LANDFALL_PORT_SKEW = 0.3

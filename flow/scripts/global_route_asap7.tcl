@@ -9,3 +9,12 @@ set_global_routing_layer_adjustment M2 0.7
 set_global_routing_layer_adjustment M3 0.6
 set_global_routing_layer_adjustment M4 0.4
 set_global_routing_layer_adjustment M5-M7 0.1
+
+# Margins for sign-off
+# The repair after global route keeps the margins of slew and capacitance
+# that the repair after the tree keeps. Without them, run 4 on IHP left one
+# output at 300.4 fF against its 300 fF limit in sign-off's extraction.
+if {[info exists ::env(LANDFALL_SLEW_MARGIN)]} {
+  set ::env(CAP_MARGIN) $::env(LANDFALL_SLEW_MARGIN)
+  set ::env(SLEW_MARGIN) $::env(LANDFALL_SLEW_MARGIN)
+}

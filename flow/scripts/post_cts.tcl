@@ -10,6 +10,13 @@ if {[info exists ::env(LANDFALL_MAX_FANOUT)]} {
   estimate_parasitics -placement
 }
 
+# Delay chains in small buffers
+if {[info exists ::env(LANDFALL_DELAY_BUFFER)]} {
+  source $::env(LANDFALL_SCRIPTS)/delay_chains.tcl
+  resize_delay_chains $block $::env(LANDFALL_DELAY_BUFFER)
+  estimate_parasitics -placement
+}
+
 # Register port clock latency
 # In shift mode the tester drives clk and cfg_clk from one source, so the
 # small cfg_clk tree would clock its registers about 2 ns (IHP) ahead of the
