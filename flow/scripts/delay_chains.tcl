@@ -135,11 +135,11 @@ proc resize_delay_chains {block buffer} {
       } elseif {$moves < 0} {
         for {set i 0} {$i < -$moves} {incr i} {
           set first [$block findInst [lindex $chain 0]]
-          set name delaybuf_small_$count
-          incr count
-          insert_buffer -buffer_cell $buffer \
+          # insert_buffer appends a number to the name that it is given
+          set name [get_full_name [insert_buffer -buffer_cell $buffer \
             -load_pins [get_pins [$first getName]/[[[delay_chain_input $first] getMTerm] getName]] \
-            -buffer_name $name -net_name ${name}_net
+            -buffer_name delaybuf_small_$count -net_name delaybuf_small_${count}_net]]
+          incr count
           set chain [linsert $chain 0 $name]
         }
         incr changed
