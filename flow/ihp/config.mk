@@ -41,13 +41,15 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # The final layout fills 58% of the core, which is 1.6 times as wide as high.
 # The outline counts the synthesized cells with their scan flops and the
-# buffers and ties that the fanout limit brings, and 13% more for the tree,
-# hold buffers and repair (58.0% placed to 65.4% routed on the first pass).
+# buffers and ties that the fanout limit brings, and 8% more for the tree,
+# hold buffers and repair: the tree of sg13g2_buf_8 and small delay chains
+# added 7.5% after placement, where the tree of sg13g2_buf_16 had added 13%
+# (run 4, 58.5% routed; the first pass, 58.0% placed to 65.4% routed).
 # The keep-out along the pins is three rows (11.3 um) deep.
 export PRE_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/floorplan.tcl
 export LANDFALL_UTILIZATION = 58
-export LANDFALL_GROWTH = 13
+export LANDFALL_GROWTH = 8
 export LANDFALL_ASPECT = 1.6
 export LANDFALL_MARGIN_ROWS = 2
 export LANDFALL_PIN_LAYER = Metal4
