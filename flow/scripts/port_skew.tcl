@@ -1,4 +1,5 @@
 # Port register skew
+source $::env(LANDFALL_SCRIPTS)/delay_chains.tcl
 # Registers on port paths, by clock: the registers that an input reaches or
 # an output is reached from through combinational cells
 proc port_registers {block clock} {
@@ -47,12 +48,13 @@ proc port_registers {block clock} {
 
 # Sign-off holds the registers on port paths to within LANDFALL_PORT_SKEW of
 # the mean clock arrival of all the clock's registers. Gated branches put
-# them up to 0.4 ns (IHP) from that mean. A late register's clock pin moves
-# up the tree to the first net above it, through buffers only, that has room
-# under the fanout limit (a leaf's own parent is often full: run 4 on IHP
-# left 8 registers late so), and an early one gets buffers at its clock pin,
-# until each is within half the limit of the mean. Moves and buffers are
-# made a round at a time, with an estimate of the wires after each kind of edit.
+# them up to 0.4 ns (IHP) from that mean. Each late register's clock pin
+# moves once, to the net above it, through buffers only, whose arrival
+# lies nearest the mean, among the nets with room under the fanout limit.
+# Moving one net at a time overshot and oscillated, and on a tree of
+# sg13g2_buf_8 climbed past the delay chains to 2.5 ns of setup loss. Then
+# early registers get a buffer at their clock pin a round at a time, until
+# each is within half the limit of the mean.
 proc register_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -66,33 +68,139 @@ proc net_driver {net} {
   return NULL
 }
 
-proc move_up {block iterm} {
-  set net [$iterm getNet]
+proc iterm_arrival {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# The nets above a clock pin through buffers: {net arrival-at-its-driver loads}
+proc nets_above {net} {
+  set found {}
   while {1} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
-      return 0
+      return $found
     }
     set buffer [$driver getInst]
     if {![get_property [lindex [get_lib_cells */[[$buffer getMaster] getName]] 0] is_buffer]} {
-      return 0
+      return $found
     }
     foreach input [$buffer getITerms] {
       if {[$input isInputSignal]} {
         break
       }
     }
-    set upper [$input getNet]
+    set net [$input getNet]
+    set upper [net_driver $net]
+    if {$upper eq "NULL"} {
+      return $found
+    }
     set loads 0
-    foreach other [$upper getITerms] {
+    foreach other [$net getITerms] {
       incr loads [$other isInputSignal]
     }
-    if {![info exists ::env(LANDFALL_MAX_FANOUT)] || $loads + 1 <= $::env(LANDFALL_MAX_FANOUT)} {
-      $iterm disconnect
-      $iterm connect $upper
-      return 1
+    lappend found [list $net [iterm_arrival $upper] $loads]
+  }
+}
+
+proc move_toward {block iterm pin mean} {
+  set net [$iterm getNet]
+  set arrival [register_arrival $pin]
+  set wire [expr {$arrival - [iterm_arrival [net_driver $net]]}]
+  set best NULL
+  set best_error [expr {abs($arrival - $mean)}]
+  foreach entry [nets_above $net] {
+    lassign $entry upper at loads
+    if {[info exists ::env(LANDFALL_MAX_FANOUT)] && $loads + 1 > $::env(LANDFALL_MAX_FANOUT)} {
+      continue
     }
-    set net $upper
+    set error [expr {abs($at + $wire - $mean)}]
+    if {$error < $best_error} {
+      set best $upper
+      set best_error $error
+    }
+  }
+  if {$best eq "NULL"} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $best
+  return 1
+}
+
+# The delay chain nearest above a clock pin: the chain's last buffer, or NULL
+proc chain_above {net} {
+  foreach entry [nets_above $net] {
+    set driver [[net_driver [lindex $entry 0]] getInst]
+    if {[string match delaybuf_* [$driver getName]]} {
+      return $driver
+    }
+  }
+  return NULL
+}
+
+# A delay chain from its last buffer: instance names, root side first
+proc chain_from_last {last} {
+  set chain [list [$last getName]]
+  set current $last
+  while {1} {
+    set input [delay_chain_input $current]
+    set net [$input getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]
+        || [llength [delay_chain_loads $net]] != 1} {
+      return $chain
+    }
+    set current [$driver getInst]
+    set chain [linsert $chain 0 [$current getName]]
+  }
+}
+
+# Whole branches first
+# The tree builder balances the free branch (the arbiter's and the output
+# stream's registers, most of the ports' registers) against the gated ones
+# by a delay chain, and its leaves came out 0.3 to 0.6 ns after the mean
+# (IHP, tree of sg13g2_buf_8), more than moving single registers can mend.
+# Where port registers sit late below a delay chain, buffers come out of
+# the chain's start until the middle of those registers' spread lies at the
+# mean, or a buffer short of it.
+proc center_chains {block registers mean band} {
+  set groups [dict create]
+  dict for {name pin} $registers {
+    set iterm [[$block findInst $name] findITerm [get_property $pin lib_pin_name]]
+    set last [chain_above [$iterm getNet]]
+    if {$last ne "NULL"} {
+      dict lappend groups [$last getName] [expr {[register_arrival $pin] - $mean}]
+    }
+  }
+  set removed {}
+  dict for {name offsets} $groups {
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    if {$high <= $band} {
+      continue
+    }
+    set shift [expr {($low + $high) / 2.0}]
+    set chain [chain_from_last [$block findInst $name]]
+    set body [lrange $chain 0 end-1]
+    if {![llength $body]} {
+      continue
+    }
+    set first [$block findInst [lindex $body 0]]
+    set step [expr {([delay_chain_arrival [$block findInst [lindex $body end]]] - [delay_chain_arrival_in $first]) / [llength $body]}]
+    set count [expr {int(floor($shift / $step))}]
+    if {$count > [llength $body]} {
+      set count [llength $body]
+    }
+    if {$count > 0} {
+      puts [format "Port skew: chain ending %s, %d port registers from %+.3f to %+.3f, %d of %d buffers out" \
+        $name [llength $offsets] $low $high $count [llength $body]]
+      lappend removed {*}[lrange $body 0 [expr {$count - 1}]]
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+    estimate_parasitics -placement
   }
 }
 
@@ -106,49 +214,50 @@ proc balance_port_registers {block} {
       continue
     }
     set mean [mean_arrival $clock]
+    center_chains $block $registers $mean $band
+
+    # Late registers up the tree, once each
     set moved 0
-    for {set round 0} {$round < 12} {incr round} {
+    dict for {name pin} $registers {
+      if {[register_arrival $pin] > $mean + $band} {
+        set iterm [[$block findInst $name] findITerm [get_property $pin lib_pin_name]]
+        incr moved [move_toward $block $iterm $pin $mean]
+      }
+    }
+    if {$moved} {
+      estimate_parasitics -placement
+    }
+
+    # Early registers behind buffers
+    set buffered 0
+    for {set round 0} {$round < 8} {incr round} {
       set early {}
-      set late {}
+      set late 0
+      set worst 0.0
       dict for {name pin} $registers {
         set arrival [register_arrival $pin]
+        if {abs($arrival - $mean) > abs($worst)} {
+          set worst [expr {$arrival - $mean}]
+        }
         if {$arrival < $mean - $band} {
           lappend early $name
         } elseif {$arrival > $mean + $band} {
-          lappend late $name
+          incr late
         }
       }
-      puts [format "Port skew: %s, %d registers, mean %.3f, %d moves up, %d early, %d late" \
-        $clock [dict size $registers] $mean $moved [llength $early] [llength $late]]
-      set changed 0
-      # Late registers up the tree
-      foreach name $late {
-        set pin [dict get $registers $name]
-        set iterm [[$block findInst $name] findITerm [get_property $pin lib_pin_name]]
-        if {[move_up $block $iterm]} {
-          incr moved
-          incr changed
-        }
+      puts [format "Port skew: %s, %d registers, mean %.3f, %d moved up, %d buffers, %d early, %d late, worst %+.3f" \
+        $clock [dict size $registers] $mean $moved $buffered [llength $early] $late $worst]
+      if {![llength $early]} {
+        break
       }
-      # The wires again before the next edit: buffers inserted on moved
-      # registers' nets otherwise stop on the parasitics' state (EST-0104)
-      if {$changed} {
-        estimate_parasitics -placement
-      }
-      # Early registers behind buffers
       foreach name $early {
         set box [[$block findInst $name] getBBox]
         insert_buffer -buffer_cell $::env(LANDFALL_BALANCE_BUFFER) -load_pins [get_full_name [dict get $registers $name]] \
           -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
           -buffer_name port_skew_[incr count]
-        incr changed
+        incr buffered
       }
-      if {!$changed} {
-        break
-      }
-      if {[llength $early]} {
-        estimate_parasitics -placement
-      }
+      estimate_parasitics -placement
     }
   }
 }
