@@ -87,9 +87,10 @@ Floorplan
 Both outlines are 1.6:1 with the long side south and are sized by the flow
 from the synthesized cell area, counted with every flop as its scan twin.
 The 58% target holds for the final layout, so the outline also counts the
-area that the clock tree, hold buffers and repair add after placement: 13%
-on IHP and 17% on ASAP7, as the first passes measured. The placed design
-then fills about 51% and the routed one about 58%. The derived outline for
+area that the clock tree, hold buffers and repair add after placement: 8%
+on IHP and 17% on ASAP7, as the runs measured with each kit's tree. The
+placed design then fills about 54% (IHP) or 51% (ASAP7) and the routed one
+about 58%. The derived outline for
 each kit and the utilization at each stage are in ``runs/``.
 
 =====================  ==================  ===========================  ==================
@@ -147,23 +148,42 @@ level.
 Clock tree and closure
 ----------------------
 
-Both trees are built by the flow's tree builder, on IHP with leaf clusters
-of 8 and trunk buffers every 100 um, because Liberty's fanout limit of 8
-binds clock pins too, and on ASAP7 with clock wires estimated on M5. The few
-H-tree roots that still drive 16 gates are split by a twin buffer before
-repair. In shift mode the tester drives ``clk`` and ``cfg_clk`` from one
-source, and the small ``cfg_clk`` tree would clock its registers about 2 ns
-(IHP) or 300 ps (ASAP7) ahead of the core's. A chain of buffers at the
+Both trees are built by the flow's tree builder, on IHP of ``sg13g2_buf_8``
+with leaf clusters of 8 and trunk buffers every 100 um, because Liberty's
+fanout limit of 8 binds clock pins too, and on ASAP7 of ``BUFx12`` with
+clock wires estimated on M5. The few H-tree roots that still drive 16 gates
+are split by a twin buffer before repair.
+
+The tree builder balances every gated branch against the free one with
+chains of its clock buffer, and these chains run whatever the gates do: on
+the first IHP layouts of the final RTL, 318 ``sg13g2_buf_16`` in them drew
+3.69 of the 6.22 mW of idle power. Each chain of two or more is rebuilt of
+``sg13g2_buf_2`` (ASAP7: ``BUFx2``) but its last buffer, and is shortened
+or lengthened until its own delay is within half a small buffer of the
+builder's.
+
+In shift mode the tester drives ``clk`` and ``cfg_clk`` from one source,
+and the small ``cfg_clk`` tree would clock its registers about 2 ns (IHP)
+or 300 ps (ASAP7) ahead of the core's. A chain of buffers at the
 ``cfg_clk`` root therefore brings its mean arrival to within half a buffer
 of ``clk``'s, and the flow keeps the hold checks between the two clocks,
 which only the functional mode waives.
 
-The constraints are read again once the tree is built, so that the port
-budgets count from the mean clock arrival, and setup and hold are repaired
-at the slow and fast corners with a hold margin. The last violations are
-fixed on the routed database by the ``eco`` stage. It extracts parasitics,
-gives early port registers buffers at their clock pins until all are within
-half of sign-off's port skew limit of the latest one, repairs slew and
-capacitance with a 20% margin and setup with a margin (sign-off reads the
-slow corner with 12% more capacitance than the extraction), repairs hold,
-places only the new and resized cells, and routes the changed nets again.
+Port registers are held to within half of sign-off's port skew limit of the
+mean clock arrival of all registers of their clock. Where port registers sit
+late below a delay chain, buffers come out of the chain's start until their
+spread is centred on the mean (the free branch of the arbiter and output
+stream came out 0.3 to 0.6 ns late on IHP). Each register still late then
+moves once to the net above it, through buffers only and within the fanout
+limit, whose arrival lies nearest the mean, and early ones get a buffer at
+their clock pin.
+
+The constraints are then read again, so that the port budgets count from
+the mean clock arrival on the built tree, and setup and hold are repaired at
+the slow and fast corners with a hold margin (IHP 0.08 ns, ASAP7 12 ps).
+Slew and capacitance are repaired with a 20% margin after the tree and after
+global route, and setup with a margin after the tree (IHP 0.2 ns, ASAP7
+10 ps), because sign-off reads the slow corner with about 12% more wire
+capacitance than the flow's estimate. There is no repair on the routed
+database: a second router session refused the port nets' diagonal pin
+access (``runs/ihp_second_pass.rst``).
