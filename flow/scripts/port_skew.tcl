@@ -1,15 +1,32 @@
 # Port register skew
 source $::env(LANDFALL_SCRIPTS)/delay_chains.tcl
 # Registers on port paths, by clock: the registers that an input reaches or
-# an output is reached from through combinational cells
+# an output is reached from through combinational cells. Sign-off measures
+# port skew in the functional mode, where the test ports are held by case
+# analysis and the resets are timed by a maximum delay alone, so these
+# ports are left out: through the scan enables they reach every flop.
+# The walk goes through at most 4 cells: on IHP that finds 75 registers
+# (sign-off counted 71 port registers), and 236 at 8 cells, most of them
+# register file fields behind the read multiplexer.
+set ::landfall_port_skew_skip {clk cfg_clk rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*}
+set ::landfall_port_skew_depth 4
 proc port_registers {block clock} {
   set found {}
+  # Keyed by the database's names, which escape brackets, as the walk below
+  # reads them: keyed by the timer's names, no register with a bracket in
+  # its name was found, the ADC input registers among them
   foreach pin [all_registers -clock $clock -clock_pins] {
-    dict set clocked [get_full_name [$pin instance]] $pin
+    dict set clocked [[sta::sta_to_db_inst [$pin instance]] getName] $pin
   }
   set frontier {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] eq "SIGNAL"} {
+    set skip 0
+    foreach pattern $::landfall_port_skew_skip {
+      if {[string match $pattern [$bterm getName]]} {
+        set skip 1
+      }
+    }
+    if {!$skip && [$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] eq "SIGNAL"} {
       lappend frontier [list [$bterm getNet] [$bterm getIoType] 0]
     }
   }
@@ -17,7 +34,7 @@ proc port_registers {block clock} {
   while {[llength $frontier]} {
     set frontier [lassign $frontier entry]
     lassign $entry net direction depth
-    if {[dict exists $seen [$net getName]] || $depth > 8} {
+    if {[dict exists $seen [$net getName]] || $depth > $::landfall_port_skew_depth} {
       continue
     }
     dict set seen [$net getName] 1
@@ -103,6 +120,15 @@ proc nets_above {net} {
   }
 }
 
+# A net that a buffer drives. A clock gate's own output is no place to
+# move registers to: on IHP, registers moved there loaded the gate's weak
+# output and made all behind it later.
+proc buffer_driven {net} {
+  set driver [net_driver $net]
+  return [expr {$driver ne "NULL"
+    && [get_property [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0] is_buffer]}]
+}
+
 proc move_toward {block iterm pin mean} {
   set net [$iterm getNet]
   set arrival [register_arrival $pin]
@@ -112,6 +138,9 @@ proc move_toward {block iterm pin mean} {
   foreach entry [nets_above $net] {
     lassign $entry upper at loads
     if {[info exists ::env(LANDFALL_MAX_FANOUT)] && $loads + 1 > $::env(LANDFALL_MAX_FANOUT)} {
+      continue
+    }
+    if {![buffer_driven $upper]} {
       continue
     }
     set error [expr {abs($at + $wire - $mean)}]
@@ -204,6 +233,99 @@ proc center_chains {block registers mean band} {
   }
 }
 
+# Clock gates above whole groups of late port registers
+# A register right behind a clock gate (the ADC input registers behind the
+# sample gate) cannot climb past it. The gate's own clock pin moves instead,
+# to the net above it, through buffers only and within the fanout limit,
+# whose arrival lies nearest the gate's arrival less the middle of its port
+# registers' lateness. Buffers left driving nothing are removed.
+proc gate_above {net} {
+  set top $net
+  foreach entry [nets_above $net] {
+    set top [lindex $entry 0]
+  }
+  set driver [net_driver $top]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] ne "NULL"} {
+    return $inst
+  }
+  return NULL
+}
+
+proc remove_dangling {net} {
+  while {$net ne "NULL" && [llength [delay_chain_loads $net]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set buffer [$driver getInst]
+    if {![get_property [lindex [get_lib_cells */[[$buffer getMaster] getName]] 0] is_buffer]} {
+      return
+    }
+    set upper [[delay_chain_input $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+proc center_gates {block registers mean band} {
+  set groups [dict create]
+  dict for {name pin} $registers {
+    set iterm [[$block findInst $name] findITerm [get_property $pin lib_pin_name]]
+    set gate [gate_above [$iterm getNet]]
+    if {$gate ne "NULL"} {
+      dict lappend groups [$gate getName] [expr {[register_arrival $pin] - $mean}]
+    }
+  }
+  set moved 0
+  dict for {name offsets} $groups {
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    if {$high <= $band} {
+      continue
+    }
+    set shift [expr {($low + $high) / 2.0}]
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set net [$clock_pin getNet]
+    set arrival [iterm_arrival $clock_pin]
+    set wire [expr {$arrival - [iterm_arrival [net_driver $net]]}]
+    set target [expr {$arrival - $shift}]
+    set best NULL
+    set best_error [expr {abs($shift)}]
+    foreach entry [nets_above $net] {
+      lassign $entry upper at loads
+      if {[info exists ::env(LANDFALL_MAX_FANOUT)] && $loads + 1 > $::env(LANDFALL_MAX_FANOUT)} {
+        continue
+      }
+      if {![buffer_driven $upper]} {
+        continue
+      }
+      set error [expr {abs($at + $wire - $target)}]
+      if {$error < $best_error} {
+        set best $upper
+        set best_error $error
+        set best_at [expr {$at + $wire}]
+      }
+    }
+    if {$best eq "NULL"} {
+      continue
+    }
+    puts [format "Port skew: gate %s, %d port registers from %+.3f to %+.3f, clock pin from %.3f to about %.3f" \
+      $name [llength $offsets] $low $high $arrival $best_at]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    remove_dangling $net
+    incr moved
+  }
+  if {$moved} {
+    estimate_parasitics -placement
+  }
+}
+
 proc balance_port_registers {block} {
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {$::env(LANDFALL_PORT_SKEW) / 2.0}]
@@ -214,6 +336,7 @@ proc balance_port_registers {block} {
       continue
     }
     set mean [mean_arrival $clock]
+    center_gates $block $registers $mean $band
     center_chains $block $registers $mean $band
 
     # Late registers up the tree, once each
@@ -248,6 +371,12 @@ proc balance_port_registers {block} {
       puts [format "Port skew: %s, %d registers, mean %.3f, %d moved up, %d buffers, %d early, %d late, worst %+.3f" \
         $clock [dict size $registers] $mean $moved $buffered [llength $early] $late $worst]
       if {![llength $early]} {
+        dict for {name pin} $registers {
+          set offset [expr {[register_arrival $pin] - $mean}]
+          if {abs($offset) > $band} {
+            puts [format "Port skew: %s %+.3f" $name $offset]
+          }
+        }
         break
       }
       foreach name $early {
