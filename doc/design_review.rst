@@ -94,7 +94,7 @@ the test or run that covers it, and that cover's last result.
      - Outline sized from the area of the first synthesis, each history in
        half of the north band, ties shared.
      - Outline from the first synthesis's area and the growth after
-       placement; final layouts at 58.5% (IHP) and 58.9% (ASAP7).
+       placement; final layouts at 57.7% (IHP) and 57.3% (ASAP7).
    * - DR-9
      - Unit gates at the root took their enables from flops across the die.
        On IHP the history gate's enable returns about 1.25 mm and meets its
@@ -103,10 +103,11 @@ the test or run that covers it, and that cover's last result.
      - The unit gates and their enable registers sit at the clock entry, and
        each unit's valid copies sit behind its unit gate.
      - Gating checks in sign-off timing on both final layouts: pass. Idle
-       power 18.8% (IHP) and 18.7% (ASAP7) of the workload on the final
-       layouts, against 3.8% and 5.2% on the trial placements without a
-       tree: the free-running part of the clock tree, not the gate
-       enables, now holds most of it.
+       power was 18.8% (IHP) and 18.7% (ASAP7) of the workload on the first
+       final layouts, most of it in the tree builder's delay chains of its
+       largest buffer, which run free; with a smaller tree buffer and the
+       chains rebuilt of small buffers, 10.5% (IHP run 6) and 10.8% (ASAP7
+       run 2) (``runs/final_clock.rst``).
    * - DR-10
      - ``hold_ble`` had no detector behind it, so hold could never rise
        before commit.

@@ -170,13 +170,17 @@ of ``clk``'s, and the flow keeps the hold checks between the two clocks,
 which only the functional mode waives.
 
 Port registers are held to within half of sign-off's port skew limit of the
-mean clock arrival of all registers of their clock. Where port registers sit
-late below a delay chain, buffers come out of the chain's start until their
-spread is centred on the mean (the free branch of the arbiter and output
-stream came out 0.3 to 0.6 ns late on IHP). Each register still late then
-moves once to the net above it, through buffers only and within the fanout
-limit, whose arrival lies nearest the mean, and early ones get a buffer at
-their clock pin.
+mean clock arrival of all registers of their clock. They are the registers
+that a port reaches through at most 4 cells, the test ports and resets left
+out. A group of late port registers right behind a clock gate (the ADC
+input registers behind the sample gate, the output registers behind the
+output gate, both about 0.45 ns late on IHP) moves as a whole: the gate's
+clock pin moves to the net above it, through buffers only and within the
+fanout limit, whose arrival best takes out the group's lateness. Where port
+registers sit late below a delay chain, buffers come out of the chain's
+start until their spread is centred on the mean. Each register still late
+then moves once to the buffer-driven net above it whose arrival lies
+nearest the mean, and early ones get a buffer at their clock pin.
 
 The constraints are then read again, so that the port budgets count from
 the mean clock arrival on the built tree, and setup and hold are repaired at

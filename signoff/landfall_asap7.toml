@@ -57,37 +57,37 @@ reason = "held request word and read data, loaded before the level that announce
 # signoff/power_sources.py writes the sources from the final database.
 [power]
 sources.VDD = [
-  ["M9", 8.58, 4.271], ["M9", 8.58, 93.739],
-  ["M9", 18.58, 4.28], ["M9", 18.58, 93.73],
-  ["M9", 28.58, 4.28], ["M9", 28.58, 93.73],
-  ["M9", 38.58, 4.271], ["M9", 38.58, 93.739],
-  ["M9", 48.58, 4.28], ["M9", 48.58, 93.73],
-  ["M9", 58.58, 4.28], ["M9", 58.58, 93.73],
-  ["M9", 68.58, 4.28], ["M9", 68.58, 93.73],
-  ["M9", 78.58, 4.28], ["M9", 78.58, 93.73],
-  ["M9", 88.58, 4.28], ["M9", 88.58, 93.73],
-  ["M9", 98.58, 4.28], ["M9", 98.58, 93.73],
-  ["M9", 108.58, 4.28], ["M9", 108.58, 93.73],
-  ["M9", 118.58, 4.271], ["M9", 118.58, 93.739],
-  ["M9", 128.58, 4.271], ["M9", 128.58, 93.739],
-  ["M9", 138.58, 4.271], ["M9", 138.58, 93.739],
-  ["M9", 148.58, 4.28], ["M9", 148.58, 93.73],
+  ["M9", 8.58, 3.2], ["M9", 8.58, 94.81],
+  ["M9", 18.58, 3.2], ["M9", 18.58, 94.81],
+  ["M9", 28.58, 3.2], ["M9", 28.58, 94.81],
+  ["M9", 38.58, 3.2], ["M9", 38.58, 94.81],
+  ["M9", 48.58, 3.2], ["M9", 48.58, 94.81],
+  ["M9", 58.58, 3.2], ["M9", 58.58, 94.81],
+  ["M9", 68.58, 3.2], ["M9", 68.58, 94.81],
+  ["M9", 78.58, 3.2], ["M9", 78.58, 94.81],
+  ["M9", 88.58, 3.2], ["M9", 88.58, 94.81],
+  ["M9", 98.58, 3.2], ["M9", 98.58, 94.81],
+  ["M9", 108.58, 3.2], ["M9", 108.58, 94.81],
+  ["M9", 118.58, 3.2], ["M9", 118.58, 94.81],
+  ["M9", 128.58, 3.2], ["M9", 128.58, 94.81],
+  ["M9", 138.58, 3.2], ["M9", 138.58, 94.81],
+  ["M9", 148.58, 3.2], ["M9", 148.58, 94.81],
 ]
 sources.VSS = [
-  ["M9", 3.58, 4.28], ["M9", 3.58, 93.73],
-  ["M9", 13.58, 4.28], ["M9", 13.58, 93.73],
-  ["M9", 23.58, 4.271], ["M9", 23.58, 93.739],
-  ["M9", 33.58, 4.28], ["M9", 33.58, 93.73],
-  ["M9", 43.58, 4.28], ["M9", 43.58, 93.73],
-  ["M9", 53.58, 4.28], ["M9", 53.58, 93.73],
-  ["M9", 63.58, 4.28], ["M9", 63.58, 93.73],
-  ["M9", 73.58, 4.271], ["M9", 73.58, 93.739],
-  ["M9", 83.58, 4.28], ["M9", 83.58, 93.73],
-  ["M9", 93.58, 4.271], ["M9", 93.58, 93.739],
-  ["M9", 103.58, 4.271], ["M9", 103.58, 93.739],
-  ["M9", 113.58, 4.28], ["M9", 113.58, 93.73],
-  ["M9", 123.58, 4.28], ["M9", 123.58, 93.73],
-  ["M9", 133.58, 4.28], ["M9", 133.58, 93.73],
-  ["M9", 143.58, 4.28], ["M9", 143.58, 93.73],
-  ["M9", 153.58, 4.28], ["M9", 153.58, 93.73],
+  ["M9", 3.58, 3.2], ["M9", 3.58, 94.81],
+  ["M9", 13.58, 3.2], ["M9", 13.58, 94.81],
+  ["M9", 23.58, 3.2], ["M9", 23.58, 94.81],
+  ["M9", 33.58, 3.2], ["M9", 33.58, 94.81],
+  ["M9", 43.58, 3.2], ["M9", 43.58, 94.81],
+  ["M9", 53.58, 3.2], ["M9", 53.58, 94.81],
+  ["M9", 63.58, 3.2], ["M9", 63.58, 94.81],
+  ["M9", 73.58, 3.2], ["M9", 73.58, 94.81],
+  ["M9", 83.58, 3.2], ["M9", 83.58, 94.81],
+  ["M9", 93.58, 3.2], ["M9", 93.58, 94.81],
+  ["M9", 103.58, 3.2], ["M9", 103.58, 94.81],
+  ["M9", 113.58, 3.2], ["M9", 113.58, 94.81],
+  ["M9", 123.58, 3.2], ["M9", 123.58, 94.81],
+  ["M9", 133.58, 3.2], ["M9", 133.58, 94.81],
+  ["M9", 143.58, 3.2], ["M9", 143.58, 94.81],
+  ["M9", 153.58, 3.2], ["M9", 153.58, 94.81],
 ]

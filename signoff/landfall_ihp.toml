@@ -57,42 +57,41 @@ reason = "held request word and read data, loaded before the level that announce
 # signoff/power_sources.py writes the sources from the final database.
 [power]
 sources.VDD = [
-  ["TopMetal1", 83.28, 4.4], ["TopMetal1", 83.28, 1140.94],
-  ["TopMetal1", 184.08, 4.4], ["TopMetal1", 184.08, 1140.94],
-  ["TopMetal1", 284.88, 4.4], ["TopMetal1", 284.88, 1140.94],
-  ["TopMetal1", 385.68, 4.4], ["TopMetal1", 385.68, 1140.94],
-  ["TopMetal1", 486.48, 4.4], ["TopMetal1", 486.48, 1140.94],
-  ["TopMetal1", 587.28, 4.4], ["TopMetal1", 587.28, 1140.94],
-  ["TopMetal1", 688.08, 4.4], ["TopMetal1", 688.08, 1140.94],
-  ["TopMetal1", 788.88, 4.4], ["TopMetal1", 788.88, 1140.94],
-  ["TopMetal1", 889.68, 4.4], ["TopMetal1", 889.68, 1140.94],
-  ["TopMetal1", 990.48, 4.4], ["TopMetal1", 990.48, 1140.94],
-  ["TopMetal1", 1091.28, 4.4], ["TopMetal1", 1091.28, 1140.94],
-  ["TopMetal1", 1192.08, 4.4], ["TopMetal1", 1192.08, 1140.94],
-  ["TopMetal1", 1292.88, 4.4], ["TopMetal1", 1292.88, 1140.94],
-  ["TopMetal1", 1393.68, 4.4], ["TopMetal1", 1393.68, 1140.94],
-  ["TopMetal1", 1494.48, 4.4], ["TopMetal1", 1494.48, 1140.94],
-  ["TopMetal1", 1595.28, 4.4], ["TopMetal1", 1595.28, 1140.94],
-  ["TopMetal1", 1696.08, 4.4], ["TopMetal1", 1696.08, 1140.94],
-  ["TopMetal1", 1796.88, 4.4], ["TopMetal1", 1796.88, 1140.94],
+  ["TopMetal1", 83.28, 11.96], ["TopMetal1", 83.28, 1106.92],
+  ["TopMetal1", 184.08, 11.96], ["TopMetal1", 184.08, 1106.92],
+  ["TopMetal1", 284.88, 11.96], ["TopMetal1", 284.88, 1106.92],
+  ["TopMetal1", 385.68, 11.96], ["TopMetal1", 385.68, 1106.92],
+  ["TopMetal1", 486.48, 4.4], ["TopMetal1", 486.48, 1114.48],
+  ["TopMetal1", 587.28, 11.96], ["TopMetal1", 587.28, 1106.92],
+  ["TopMetal1", 688.08, 11.96], ["TopMetal1", 688.08, 1106.92],
+  ["TopMetal1", 788.88, 11.96], ["TopMetal1", 788.88, 1106.92],
+  ["TopMetal1", 889.68, 4.4], ["TopMetal1", 889.68, 1114.48],
+  ["TopMetal1", 990.48, 11.96], ["TopMetal1", 990.48, 1106.92],
+  ["TopMetal1", 1091.28, 11.96], ["TopMetal1", 1091.28, 1106.92],
+  ["TopMetal1", 1192.08, 11.96], ["TopMetal1", 1192.08, 1106.92],
+  ["TopMetal1", 1292.88, 4.4], ["TopMetal1", 1292.88, 1114.48],
+  ["TopMetal1", 1393.68, 4.4], ["TopMetal1", 1393.68, 1114.48],
+  ["TopMetal1", 1494.48, 4.4], ["TopMetal1", 1494.48, 1114.48],
+  ["TopMetal1", 1595.28, 11.96], ["TopMetal1", 1595.28, 1106.92],
+  ["TopMetal1", 1696.08, 4.4], ["TopMetal1", 1696.08, 1114.48],
 ]
 sources.VSS = [
-  ["TopMetal1", 32.88, 4.4], ["TopMetal1", 32.88, 1140.94],
-  ["TopMetal1", 133.68, 4.4], ["TopMetal1", 133.68, 1140.94],
-  ["TopMetal1", 234.48, 4.4], ["TopMetal1", 234.48, 1140.94],
-  ["TopMetal1", 335.28, 4.4], ["TopMetal1", 335.28, 1140.94],
-  ["TopMetal1", 436.08, 4.4], ["TopMetal1", 436.08, 1140.94],
-  ["TopMetal1", 536.88, 4.4], ["TopMetal1", 536.88, 1140.94],
-  ["TopMetal1", 637.68, 4.4], ["TopMetal1", 637.68, 1140.94],
-  ["TopMetal1", 738.48, 4.4], ["TopMetal1", 738.48, 1140.94],
-  ["TopMetal1", 839.28, 4.4], ["TopMetal1", 839.28, 1140.94],
-  ["TopMetal1", 940.08, 4.4], ["TopMetal1", 940.08, 1140.94],
-  ["TopMetal1", 1040.88, 4.4], ["TopMetal1", 1040.88, 1140.94],
-  ["TopMetal1", 1141.68, 4.4], ["TopMetal1", 1141.68, 1140.94],
-  ["TopMetal1", 1242.48, 4.4], ["TopMetal1", 1242.48, 1140.94],
-  ["TopMetal1", 1343.28, 4.4], ["TopMetal1", 1343.28, 1140.94],
-  ["TopMetal1", 1444.08, 4.4], ["TopMetal1", 1444.08, 1140.94],
-  ["TopMetal1", 1544.88, 4.4], ["TopMetal1", 1544.88, 1140.94],
-  ["TopMetal1", 1645.68, 4.4], ["TopMetal1", 1645.68, 1140.94],
-  ["TopMetal1", 1746.48, 4.4], ["TopMetal1", 1746.48, 1140.94],
+  ["TopMetal1", 32.88, 4.4], ["TopMetal1", 32.88, 1114.48],
+  ["TopMetal1", 133.68, 4.4], ["TopMetal1", 133.68, 1114.48],
+  ["TopMetal1", 234.48, 4.4], ["TopMetal1", 234.48, 1114.48],
+  ["TopMetal1", 335.28, 4.4], ["TopMetal1", 335.28, 1114.48],
+  ["TopMetal1", 436.08, 4.4], ["TopMetal1", 436.08, 1114.48],
+  ["TopMetal1", 536.88, 4.4], ["TopMetal1", 536.88, 1114.48],
+  ["TopMetal1", 637.68, 4.4], ["TopMetal1", 637.68, 1114.48],
+  ["TopMetal1", 738.48, 4.4], ["TopMetal1", 738.48, 1114.48],
+  ["TopMetal1", 839.28, 4.4], ["TopMetal1", 839.28, 1114.48],
+  ["TopMetal1", 940.08, 4.4], ["TopMetal1", 940.08, 1114.48],
+  ["TopMetal1", 1040.88, 4.4], ["TopMetal1", 1040.88, 1114.48],
+  ["TopMetal1", 1141.68, 4.4], ["TopMetal1", 1141.68, 1114.48],
+  ["TopMetal1", 1242.48, 4.4], ["TopMetal1", 1242.48, 1114.48],
+  ["TopMetal1", 1343.28, 4.4], ["TopMetal1", 1343.28, 1114.48],
+  ["TopMetal1", 1444.08, 4.4], ["TopMetal1", 1444.08, 1114.48],
+  ["TopMetal1", 1544.88, 4.4], ["TopMetal1", 1544.88, 1114.48],
+  ["TopMetal1", 1645.68, 4.4], ["TopMetal1", 1645.68, 1114.48],
+  ["TopMetal1", 1746.48, 4.4], ["TopMetal1", 1746.48, 1114.48],
 ]
