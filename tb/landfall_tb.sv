@@ -1063,7 +1063,9 @@ module landfall_tb;
     end
     check_all_registers();
 
-    // A core reset alone restores every reset value
+    // A core reset alone restores every reset value. The last access before
+    // it is a write, which must not be performed again after the reset.
+    reg_write(ADDR_BLE_AA_LO, 16'h1234);
     core_reset();
     check_all_registers();
   endtask
