@@ -206,19 +206,110 @@ figure does not exist at that stage.
      - .
      - .
      - 58.9%
+   * - IHP run 5, clock tree (``final_clock``)
+     - +0.23 ns
+     - 0
+     - +0.07 ns
+     - .
+     - .
+     - .
+   * - IHP run 5, global route
+     - +0.001 ns
+     - 0
+     - +0.081 ns
+     - 0
+     - .
+     - 57.7%
+   * - IHP run 5, detailed route
+     - +0.39 ns (final report)
+     - 0
+     - .
+     - .
+     - 0 (from 14,451, 6 passes)
+     - 57.7%
+   * - IHP run 5, sign-off
+     - +0.138 ns
+     - 0
+     - +0.016 ns
+     - .
+     - 0 (KLayout deck)
+     - 57.7%
+   * - IHP run 6, clock tree
+     - +0.11 ns
+     - 0
+     - +0.07 ns
+     - .
+     - .
+     - .
+   * - IHP run 6, global route
+     - -0.0004 ns
+     - -0.0004 ns
+     - +0.071 ns
+     - 0
+     - .
+     - 57.7%
+   * - IHP run 6, detailed route
+     - +0.32 ns (final report)
+     - 0
+     - .
+     - .
+     - 0 (from 14,110, 7 passes)
+     - 57.7%
+   * - IHP run 6, sign-off
+     - +0.064 ns
+     - 0
+     - +0.032 ns
+     - .
+     - 0 (KLayout deck), SIGNOFF PASS
+     - 57.7%
+   * - ASAP7 run 2, clock tree (``final_clock``)
+     - +20.5 ps
+     - 0
+     - +10.4 ps
+     - .
+     - .
+     - .
+   * - ASAP7 run 2, global route
+     - +14.8 ps
+     - 0
+     - +12.0 ps
+     - 0
+     - .
+     - 8,402 um2, 57.3%
+   * - ASAP7 run 2, detailed route
+     - +59.8 ps (final report)
+     - 0
+     - .
+     - .
+     - 0 (from 10,813, 7 passes)
+     - 57.3%
+   * - ASAP7 run 2, sign-off
+     - +59.8 ps
+     - 0
+     - -6.3 ps (SS), -5.6 ps (FF)
+     - .
+     - 0 judged (17,380 stock markers)
+     - 8,350 um2, 57.3%
+   * - ASAP7 run 2, closure on the routed database, stopped
+     - +48.9 ps (estimate)
+     - 0
+     - +12.0 ps
+     - .
+     - 2,196 at 60% of pass 1
+     - .
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.
 
 Pictures, from ``runs/pictures.py``: ``ihp/layout.png`` and
-``asap7/layout.png`` are the final RTL's routed layouts (KLayout from the
-GDS; on ASAP7 the cells' threshold-voltage layers cover most of the core),
-and ``ihp/congestion.png`` and ``asap7/congestion.png`` the share of
-routing tracks that global route used in each tile of the same runs.
+``asap7/layout.png`` are the routed layouts of IHP run 6 and ASAP7 run 2
+(KLayout from the GDS; on ASAP7 the cells' threshold-voltage layers cover
+most of the core), and ``ihp/congestion.png`` and ``asap7/congestion.png``
+the share of routing tracks that global route used in each tile of the same
+runs. ``ihp/setup_worst.txt``, ``ihp/hold_worst.txt`` and the ASAP7 pair
+are the worst paths of the same sign-off runs, and ``*/signoff_summary.txt``
+their check lines.
 
-``signoff.csv`` holds the main figures of the last recorded sign-off run,
-written by ``signoff run ... --record``: the ASAP7 final RTL. It has no IHP
-rows, because the run 4 sign-off was still in its DRC deck (one KLayout
-deck at 50 minutes) when this landed, and the record is written only at a
-run's end. Every other IHP check of run 4 had finished, with the figures in
-``ihp/signoff_summary.txt``.
+``signoff.csv`` holds the main figures of the last recorded sign-off run of
+each level, written by ``signoff run ... --record``: IHP run 6 and ASAP7
+run 2.

@@ -12,52 +12,46 @@ hardened from the same RTL on IHP SG13G2 at 180 MHz and on ASAP7 at
 
 ![IHP SG13G2 layout of the final RTL after detailed routing](runs/ihp/layout.png)
 
-*IHP SG13G2, final RTL after detailed routing: 1812 x 1145 um die, 58.5% utilization, pins on the south edge.*
+*IHP SG13G2, final RTL, run 6 after detailed routing: 1774 x 1119 um core, 57.7% utilization, pins on the south edge.*
 
 ## Status
 
-The design is not signed off yet. Both kits have been taken from the frozen
-RTL to GDS and through a whole sign-off run, and each miss stands in
-`signoff/pending` with its figure.
+IHP SG13G2 is signed off: `signoff run signoff/landfall_ihp.toml` ends
+in SIGNOFF PASS on run 6, with every check passed or not applicable and
+no row in `signoff/pending`.
 
-IHP SG13G2 passes, among others, equivalence, crossings, gate-level
-simulation of the bench, the grid, routing, antennas and both modes' hold
-between the two clocks. It misses setup by 0.139 ns on two endpoints, hold
-by 7.8 ps on one scan input, one pin's capacitance by 0.4 fF, and port skew
-(0.427 ns against 0.3 ns), because the ADC input registers sit on a late
-branch of the clock tree whose buffers already drive the 8 loads that the
-kit allows.
-
-ASAP7 passes setup at the slow corner, slew, capacitance, equivalence,
-crossings and the bench on its netlist. It misses hold by at most 6 ps on
-four endpoints, and its grid leaves the outer rails of the bottom and top
-rows without via stacks (403 VSS and 163 VDD pins cut off), because the M9
-straps ended at the core's edge. The grid script now runs them to the die
-edge, which connects every rail at the floorplan, but the ASAP7 layout has
-not been rebuilt with it.
+ASAP7 is not signed off. Its run 2 passes setup at every corner (+59.8 ps
+at SS), the grid, IR drop, LVS, DRC, equivalence, crossings, gate-level
+simulation, power, coverage and mutants. It misses hold by 6.3 ps on one
+scan input hop, and port skew (84.5 ps against 44.4 ps at SS), because the
+layout was built before the port-skew hook found registers with a bracket
+in their name, so the ADC input and output registers were never moved. The
+hook is fixed and closed port skew on IHP, but the ASAP7 layout was not
+rebuilt: its detailed routing alone takes over two hours. Both misses stand
+in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, IHP | 180 MHz, setup at slow, hold at fast | setup -0.139 ns on 2 of 20,226 endpoints, hold -7.8 ps on 1; open | IHP final RTL, sign-off |
-| Core clock, ASAP7 | 1.125 GHz | setup met at SS; hold -5.9 ps (SS) and -3.1 ps (FF) on 4 endpoints, open | ASAP7 final RTL, sign-off |
-| Shift mode | 25 MHz (IHP), 100 MHz (ASAP7), hold at both corners | IHP met; ASAP7 hold as above | sign-off, both kits |
+| Core clock, IHP | 180 MHz, setup at slow, hold at fast | setup +0.064 ns, hold +0.032 ns | IHP run 6, sign-off |
+| Core clock, ASAP7 | 1.125 GHz | setup +59.8 ps at SS; hold -6.3 ps (SS), -5.6 ps (FF) on 1 endpoint, open | ASAP7 run 2, sign-off |
+| Shift mode | 25 MHz (IHP), 100 MHz (ASAP7), hold at both corners | IHP met; ASAP7 hold as above on the same hop | sign-off, both kits |
 | Port budgets | ADC in 40%, stream out 40%, AGC out 55%, register port 50% | in the SDC, counted from the mean clock arrival; sign-off's sdc and constrained checks pass | sign-off, both kits |
-| Port skew | 300 ps (IHP), 5% of the period (ASAP7) of the mean | IHP 0.427 ns, open; ASAP7 49.5 ps against 44.4 ps, open | sign-off, both kits |
+| Port skew | 300 ps (IHP), 5% of the period (ASAP7) of the mean | IHP 0.143 ns; ASAP7 84.5 ps (SS) and 59.6 ps (TT) against 44.4 ps, open | IHP run 6, ASAP7 run 2, sign-off |
 | Throughput | one ADC sample per 8 cycles, one output sample per 32 | 8 and 32 cycles | bench, workload run |
 | Hit to commit pins | at most 4 cycles | 2 cycles (RTL assertion) | bench |
-| Utilization and outline | 58% on 1.6:1, long side south | IHP 58.5%, 1.582:1; ASAP7 58.9%, 1.583:1 | `checks/floorplan.py --final` on both final layouts |
+| Utilization and outline | 58% on 1.6:1, long side south | IHP 57.7%, 1.586:1; ASAP7 57.3%, 1.583:1 | `checks/floorplan.py --final` on both final layouts |
 | Signal layers | IHP Metal1 to Metal5; ASAP7 M1 to M7 | routing checks pass | sign-off, both kits |
 | SLVT share, ASAP7 | at most 32% | 13.5% | `checks/slvt.py` on the final layout |
-| Static IR drop | 2% per rail | IHP 0.46% (VDD) and 0.45% (VSS); ASAP7 not judged (outer rails cut off), open | sign-off |
-| Idle power | at most 15% of full load | IHP 18.8% (6.22 of 33.11 mW), open; ASAP7 18.7% (1.71 of 9.13 mW), open | `checks/power.py` on the final layouts, extracted parasitics, typical corner |
-| One listener | at most 60% of full load | IHP 58.6%; ASAP7 57.0% | `checks/power.py`, as above |
-| Full-load power | measured at the typical corner | IHP 33.11 mW; ASAP7 9.13 mW | `checks/power.py`, workload run |
+| Static IR drop | 2% per rail | IHP 0.36% (VDD) and 0.34% (VSS); ASAP7 1.11% (7.8 mV) | sign-off, feed points at both ends of each top strap |
+| Idle power | at most 15% of full load | IHP 10.5% (2.551 of 24.3 mW); ASAP7 10.8% (0.756 of 7.011 mW) | `checks/power.py` on the final layouts, extracted parasitics, typical corner |
+| One listener | at most 60% of full load | IHP 54.9% (13.34 mW); ASAP7 52.5% (3.681 mW) | `checks/power.py`, as above |
+| Full-load power | measured at the typical corner | IHP 24.3 mW; ASAP7 7.011 mW | `checks/power.py`, workload run |
 | Flops behind clock gates | at least 92% | 99.2% on both kits | `checks/gating.py` on the final netlists |
 | Operand isolation | every multiplier and tree | 11 of 11 checks pass on both kits | `checks/gating.py` |
 | Scan | 8 chains balanced to one flop | 1,240 to 1,241 flops; all 8 chains shift intact on both final netlists | `checks/floorplan.py --final`, `checks/scan_shift.py` |
 | Cells | about 29,000 (IHP), 46,000 (ASAP7) | 47,847 and 46,382 logic cells | synthesis of the final RTL |
-| DRC and LVS | IHP clean, no waiver; ASAP7 no class beyond a stock block's | IHP: LVS clean; the DRC deck of run 4 had not finished at landing (run 1's layout had 0 markers). ASAP7: DRC passes (17,569 markers in 15 rules that stock blocks break too, on 36 of 160 windows); LVS opens on VDD and VSS from the grid, open | sign-off, both kits |
-| Coverage | 90% of lines and branches | passes on both levels; 6 points unreached (sign-off's list) | sign-off's coverage check, final runs |
+| DRC and LVS | IHP clean, no waiver; ASAP7 no class beyond a stock block's | IHP: 0 markers in the KLayout deck, LVS clean. ASAP7: DRC passes (17,380 markers in 15 rules that stock blocks break too, on 36 of 160 windows), LVS clean | sign-off, both kits |
+| Coverage | 90% of lines and branches | passes on both levels (ASAP7 99.6% of lines, 97.9% of branches) | sign-off's coverage check, final runs |
 
 The cell estimate for IHP was not met: the kit has no full-adder cell and
 synthesis maps for speed, so the same RTL takes 1.6 times the estimate on
@@ -65,6 +59,10 @@ IHP, whatever the history depth (`runs/history_depth.rst`).
 
 The block is one flat level on each kit, so there is no timing across a
 hierarchy of partitions to check: sign-off times the whole netlist.
+
+The runs behind these figures are in `runs/final_clock.rst` (IHP runs 5
+and 6, ASAP7 run 2), with the run table in `runs/README.rst`.
+`runs/signoff.csv` holds the figures of both last sign-off runs.
 
 ## RTL freeze
 
@@ -74,33 +72,32 @@ from it. A later RTL change needs a reason from a report, a review finding
 or a failing test, given in its commit message. Coverage is part of CI
 through `make bench-ihp` and `make bench-asap7`.
 
+## Build commits
+
+The IHP layout of run 6 is built by the flow as committed, and was built
+twice from it with the same result. The ASAP7 layout of run 2 was built by
+the flow of commit `6b2b002`; `port_skew.tcl` and the ASAP7 flow's scan
+input constraints changed after it, so `make signoff` from this commit
+builds ASAP7 run 3.
+
 ## Open items
 
 Rows in `signoff/pending`, each with its figure and cause:
 
-- `landfall_ihp:slack:setup/func/slow_1p08V_125C`: -0.139 ns from an
-  arbiter register to an output-stream gate enable (run 4). Run 3 missed by
-  33 ps on one register-port crossing only.
-- `landfall_ihp:slack:hold/*`: -7.8 ps at the fast corner on one scan input.
-- `landfall_ihp:electrical:capacitance/*`: 300.4 fF against 300 fF on one
-  flop output.
-- `landfall_ihp:clocks:port_skew/func/slow_1p08V_125C/clk`: 0.427 ns
-  against 0.3 ns at the ADC input registers.
-- `landfall_asap7:grid:connected/*`, `landfall_asap7:lvs:opens` and
-  `landfall_asap7:ir:drop/*`: the outer rails have no via stacks; the grid
-  script is fixed, the layout not yet rebuilt.
-- `landfall_asap7:slack:hold/*`: 3 to 6 ps on four endpoints.
-- `landfall_asap7:clocks:port_skew/func/SS/clk`: 49.5 ps against 44.4 ps,
-  on a layout built before the port registers were held to the mean.
+- `landfall_asap7:slack:hold/*`: -6.3 ps at SS on one hop, `scan_in[1]`
+  to the head of scan chain 1. The flow repaired hold to +12.0 ps on its
+  own estimate; sign-off's extraction reads this hop 18 ps worse.
+- `landfall_asap7:clocks:port_skew/func/*/clk`: 84.5 ps at SS against
+  44.4 ps; the layout predates the port-skew hook's fix.
 
 Outside the sign-off command:
 
-- Idle power is 18.8% (IHP) and 18.7% (ASAP7) of full load, against at most 15%. The
-  free-running part of the clock tree (the path to the clock entry and its
-  balancing buffers, all `sg13g2_buf_16` on IHP) holds most of it: 5.5 of
-  6.2 mW on IHP. A smaller buffer list for the tree is the next step.
-- The ASAP7 clock tree has about 507 ps of insertion, and hold repair added
-  5,473 buffers, mostly on scan hops.
+- The ASAP7 clock tree spreads its registers' arrivals over 124 ps at SS
+  (sign-off's clock skew), and the IHP tree over 1.04 ns; port skew is met
+  on IHP by moving the port registers' gates, not by a better balanced
+  tree. The tree builder balances gated branches coarsely.
+- ASAP7 hold repair took 7,502 buffers at a 12 ps margin, most of them on
+  scan hops.
 
 No row is a fault of the `signoff` command.
 
