@@ -297,6 +297,27 @@ figure does not exist at that stage.
      - .
      - 2,196 at 60% of pass 1
      - .
+   * - ASAP7 run 3, clock tree (``final_clock``)
+     - +22.2 ps
+     - 0
+     - +11.4 ps
+     - .
+     - .
+     - .
+   * - ASAP7 run 3, global route (M2 usage 56.4%)
+     - +1.6 ps
+     - 0
+     - +12.0 ps
+     - 0
+     - .
+     - .
+   * - ASAP7 run 3, detailed route, not finished when this landed
+     - .
+     - .
+     - .
+     - .
+     - 6 after pass 5 (from 10,931)
+     - .
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.

@@ -244,3 +244,51 @@ The router's first pass walks the whole die even for 255 nets, and after
 have run past the session. It was stopped; nothing of it reached the
 layout that sign-off reads, and the script stays for a run with the time
 it needs.
+
+ASAP7 run 3 (in detailed routing when this landed)
+--------------------------------------------------
+
+Built by the flow of commit ``f479495`` on 7 threads: run 2's flow with the
+fixed port-skew hook, and the scan inputs' earliest arrival 20 ps before the
+budget in the flow's own SDC (``constraints/asap7/landfall_flow.sdc``), so
+that hold repair leaves the 18 ps that sign-off's extraction took from the
+head of chain 1 on run 2. Sign-off's modes still read the scan inputs at 0.
+
+.. code-block:: text
+
+   Balance: clk 459.382, cfg_clk 178.012, gap 281.370
+   Port skew: gate u_adc_input.sample_gate.gate_cell, 20 port registers from +40.030 to +42.017, clock pin from 411.861 to about 361.121
+   Port skew: gate u_output_stream.out_gate.gate_cell, 32 port registers from +57.247 to +57.876, clock pin from 425.672 to about 375.452
+   Port skew: chain ending delaybuf_162_clk, 7 port registers from +57.884 to +65.095, 3 of 18 buffers out
+   Port skew: clk, 237 registers, mean 459.382, 74 moved up, 0 buffers, 0 early, 71 late, worst +17.796
+   [INFO RSZ-0032] Inserted 7422 hold buffers.
+   worst slack max 22.16
+   worst slack min 11.42
+
+The hook moved 16 clock gates (the ADC input, the output stream and 14
+register file groups) and left every port register within +17.8 ps of
+the mean on the tree's estimate, against 44.4 ps at sign-off; run 2's
+were up to 84.5 ps out. Global route had no overflow, with Metal2 at
+56.4% (run 2: 63.6%), and left +1.6 ps of setup and +12.0 ps of hold on
+its own estimate.
+
+Detailed routing ran on a machine shared with the IHP flow, its sign-off
+and CI. Markers after each pass:
+
+======  ========
+Pass    Markers
+======  ========
+0       10,931
+1       1,041
+2       546
+3       18
+4       6
+5       6
+======  ========
+
+Run 2 had 10,813 after its first pass.
+
+The seventh pass was under way with 6 markers, about 4 h 50 min into
+detailed routing (the first pass alone took 65 minutes), when this landed.
+Run 3 therefore has no final report, no sign-off run and no own checks,
+and ``signoff/pending`` keeps run 2's figures.

@@ -25,10 +25,15 @@ at SS), the grid, IR drop, LVS, DRC, equivalence, crossings, gate-level
 simulation, power, coverage and mutants. It misses hold by 6.3 ps on one
 scan input hop, and port skew (84.5 ps against 44.4 ps at SS), because the
 layout was built before the port-skew hook found registers with a bracket
-in their name, so the ADC input and output registers were never moved. The
-hook is fixed and closed port skew on IHP, but the ASAP7 layout was not
-rebuilt: its detailed routing alone takes over two hours. Both misses stand
-in `signoff/pending`.
+in their name, so the ADC input and output registers were never moved.
+Both misses stand in `signoff/pending`.
+
+ASAP7 run 3 is built from this commit, with the fixed hook and 20 ps more
+hold margin on the scan inputs in the flow. At the clock tree every port
+register was within +17.8 ps of the mean arrival, and global route had no
+overflow with +1.6 ps of setup and +12.0 ps of hold on the flow's
+estimate. Its detailed routing had not finished when this landed
+(6 markers after its sixth pass, from 10,931 after the first), so it has no sign-off run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,7 +66,7 @@ The block is one flat level on each kit, so there is no timing across a
 hierarchy of partitions to check: sign-off times the whole netlist.
 
 The runs behind these figures are in `runs/final_clock.rst` (IHP runs 5
-and 6, ASAP7 run 2), with the run table in `runs/README.rst`.
+and 6, ASAP7 runs 2 and 3), with the run table in `runs/README.rst`.
 `runs/signoff.csv` holds the figures of both last sign-off runs.
 
 ## RTL freeze
@@ -90,14 +95,33 @@ Rows in `signoff/pending`, each with its figure and cause:
 - `landfall_asap7:clocks:port_skew/func/*/clk`: 84.5 ps at SS against
   44.4 ps; the layout predates the port-skew hook's fix.
 
+Both rows give run 2's figures, the last layout with a sign-off run.
+
 Outside the sign-off command:
 
 - The ASAP7 clock tree spreads its registers' arrivals over 124 ps at SS
   (sign-off's clock skew), and the IHP tree over 1.04 ns; port skew is met
   on IHP by moving the port registers' gates, not by a better balanced
   tree. The tree builder balances gated branches coarsely.
-- ASAP7 hold repair took 7,502 buffers at a 12 ps margin, most of them on
-  scan hops.
+- ASAP7 hold repair took 7,502 buffers at a 12 ps margin on run 2 (7,422
+  on run 3), most of them on scan hops.
+- Three mutants survive the bench on both levels and a fourth on ASAP7.
+  IHP catches 28 of 30 and 19 of 20 in control logic. Survivor 2
+  (`restart_settle[0]` stuck at 0 in the arbiter) and survivor 92
+  (`held_age_valid` reset to 1) change no output, since no hit can arrive
+  in the one cycle where the flag alone decides and the held-hit flag
+  masks the other. Survivor 31 on ASAP7 forces bit 0 of a frame limit
+  that is always even. Survivor 15 (the BLE wake term held at 1) lets
+  `hold_ble` fall one cycle earlier after BLE is enabled again while the
+  hold is high, a cycle the specification does not fix, so no test
+  asserts it. These were found by reading the RTL and by simulation with
+  an added probe, not by a proof.
+- In that same state the RTL keeps `hold_ble` high while BLE is disabled
+  and drops it only when BLE is enabled again, where the model drops it
+  at the disable. No bench case disables BLE with the hold high, so the
+  difference is untested; the specification does not say which is meant.
+- The bench's 12 runs took 76 s together on the last IHP sign-off, with
+  the machine shared, against the command's guide of 40 s.
 
 No row is a fault of the `signoff` command.
 
