@@ -174,6 +174,13 @@ Utilization                58.5%        57.7%        57.7%
 Idle / one listener        18.8%, 58.6% 10.6%, 54.9% 10.5%, 54.9%
 =========================  ===========  ===========  ===========
 
+The layout was built a third time, from commit ``6a544fa`` on a new
+machine, again on 7 threads (``make flow-ihp-final``). The tree, route and
+report lines came out as above (210 port registers, worst +0.169 ns,
+14,110 markers after the first pass, 1,119,583 um2 at 58%), and both
+pictures of ``runs/pictures.py`` matched the committed ones byte for byte.
+The sign-off run was not repeated on it.
+
 ASAP7 run 2
 -----------
 
