@@ -1,14 +1,9 @@
 """Flat gate-level netlists, and zero-delay Verilog models of their cells written from Liberty."""
 
-import glob
-import gzip
-import itertools
-import os
 import re
 
 import liberty
 
-TOKEN = re.compile(r"\s*(\w+|[!'*&+|^()])")
 STATE_GROUP = re.compile(r"^\s*(ff|latch)\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)")
 CELL_GROUP = re.compile(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)")
 CLEAR_PRESET = {"L": "1'b0", "H": "1'b1"}
@@ -67,12 +62,9 @@ def net(text):
 def state_names(kit):
     """The state variable and its inverse of each flop and latch, as Liberty names them."""
     names = {}
-    patterns = liberty.LIBERTY[kit]
-    paths = sorted(itertools.chain.from_iterable(glob.glob(os.path.join(liberty.FLOW_HOME, p)) for p in patterns))
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
+    for path in liberty.files(kit):
         cell = None
-        with opener(path, "rt") as text:
+        with liberty.open_text(path) as text:
             for line in text:
                 match = CELL_GROUP.match(line)
                 if match:
@@ -84,59 +76,24 @@ def state_names(kit):
     return names
 
 
-def expression(text, rename=None):
+VERILOG = {"and": "{} & {}", "xor": "({}) ^ ({})", "or": "{} | {}"}
+
+
+def expression(text):
     """A Liberty boolean function as a Verilog expression."""
-    rename = rename or {}
-    tokens = TOKEN.findall(text)
-    position = 0
 
-    def peek():
-        return tokens[position] if position < len(tokens) else None
+    def verilog(node):
+        if node[0] == "name":
+            return node[1]
+        if node[0] == "constant":
+            return f"1'b{node[1]}"
+        if node[0] == "not":
+            return f"~{verilog(node[1])}"
+        if node[0] == "group":
+            return f"({verilog(node[1])})"
+        return VERILOG[node[0]].format(verilog(node[1]), verilog(node[2]))
 
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
-
-    def primary():
-        token = take()
-        if token == "!":
-            value = f"~{primary()}"
-        elif token == "(":
-            value = f"({either()})"
-            take()
-        elif token in ("0", "1"):
-            value = f"1'b{token}"
-        else:
-            value = rename.get(token, token)
-        while peek() == "'":
-            take()
-            value = f"~{value}"
-        return value
-
-    def both():
-        value = primary()
-        while peek() in ("*", "&") or (peek() not in (None, "+", "|", "^", ")")):
-            if peek() in ("*", "&"):
-                take()
-            value = f"{value} & {primary()}"
-        return value
-
-    def exclusive():
-        value = both()
-        while peek() == "^":
-            take()
-            value = f"({value}) ^ ({both()})"
-        return value
-
-    def either():
-        value = exclusive()
-        while peek() in ("+", "|"):
-            take()
-            value = f"{value} | {exclusive()}"
-        return value
-
-    return f"({either()})"
+    return f"({verilog(liberty.tree(text))})"
 
 
 def header(name, cell):

@@ -1,16 +1,12 @@
 #!/usr/bin/env python3
 """Placed floorplan and scan chains against the block's targets."""
 
-import json
 import os
 import re
-import subprocess
 import sys
-import tempfile
 
 import liberty
-
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from common import ROOT, read_facts, report, run_checks
 
 # Targets
 # Utilization is the final layout's. The clock tree, hold buffers and repair
@@ -26,20 +22,6 @@ RESETS = ("rst_n", "cfg_rst_n")
 
 # The first stage of lf_sync is its register meta
 FIRST_STAGE = re.compile(r"(^|\.)meta(\[\d+\])?(\$|$)")
-
-results = []
-
-
-def report(name, passed, detail):
-    results.append(passed)
-    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-
-
-def finish():
-    passed = sum(results)
-    print(f"{passed} passed, {len(results) - passed} failed")
-    sys.exit(0 if all(results) else 1)
-
 
 def settings(kit):
     values = {}
@@ -64,19 +46,6 @@ def interface_pins():
             else:
                 pins += [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
     return pins
-
-
-def read_database(path):
-    if not os.path.isfile(path):
-        raise FileNotFoundError(f"no database at {path}")
-    with tempfile.TemporaryDirectory() as folder:
-        output = os.path.join(folder, "facts.json")
-        helper = os.path.join(ROOT, "checks", "floorplan_read.py")
-        run = subprocess.run(["openroad", "-python", "-exit", helper, path, output], capture_output=True, text=True)
-        if run.returncode != 0 or not os.path.exists(output):
-            raise RuntimeError(f"openroad could not read {path}: {run.stderr.strip()[-300:]}")
-        with open(output) as facts:
-            return json.load(facts)
 
 
 def clean(name):
@@ -158,16 +127,6 @@ class Netlist:
 
 
 # Scan chains
-def scan_input(netlist, instance):
-    cell = netlist.cell(instance)
-    kind = netlist.kind(instance)
-    if kind == "flop" and liberty.scan_pins(cell):
-        return liberty.scan_pins(cell)[1]
-    if kind == "latch":
-        return liberty.variables(cell.storage_attributes["data_in"])[0]
-    return None
-
-
 def trace_chain(netlist, facts, index):
     """The flops and latches from scan_in[index] to scan_out[index], and a problem or None."""
     port = f"scan_in[{index}]"
@@ -178,7 +137,7 @@ def trace_chain(netlist, facts, index):
     while len(chain) <= len(netlist.instances):
         ends = [(instance, pin) for instance, pin in netlist.forward(nets)
                 if (instance is None and pin.startswith("scan_out"))
-                or (instance is not None and scan_input(netlist, instance) == pin)]
+                or (instance is not None and liberty.shift_input(netlist.cell(instance)) == pin)]
         last = clean(chain[-1]) if chain else port
         if not ends:
             return chain, f"breaks after {last}"
@@ -287,7 +246,9 @@ def main():
         sys.exit(1)
     kit, path = arguments
     config = settings(kit)
-    facts = read_database(path)
+    if not os.path.isfile(path):
+        raise FileNotFoundError(f"no database at {path}")
+    facts = read_facts(path)
     cells = liberty.read(kit)
     dbu = facts["dbu"]
 
@@ -360,8 +321,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except Exception as error:
-        report("read", False, f"{type(error).__name__}: {error}")
-    finish()
+    run_checks("read", main)

@@ -8,23 +8,10 @@ import subprocess
 import sys
 import tempfile
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from common import ROOT, report, run_checks
+
 CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
 BENCH = os.path.join(ROOT, "checks", "four_state_tb.sv")
-
-results = []
-
-
-def report(name, passed, detail):
-    results.append(passed)
-    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-
-
-def finish():
-    passed = sum(results)
-    print(f"{passed} passed, {len(results) - passed} failed")
-    sys.exit(0 if all(results) else 1)
-
 
 def main():
     design_path = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "designs", "landfall_ihp.json")
@@ -70,8 +57,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except Exception as error:
-        report("run", False, f"{type(error).__name__}: {error}")
-    finish()
+    run_checks("run", main)

@@ -6,11 +6,10 @@ import collections
 import glob
 import os
 import re
-import sys
 
 import liberty
+from common import ROOT, report, run_checks
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GATED_SHARE = 92.0
 TOP = "landfall_mpl"
 
@@ -21,14 +20,6 @@ PRODUCT = re.compile(r"\b(\w+)(?:\s*\[[^\]]*\])?\s*\*(?![*)])\s*(\w+)")
 INLINE_TREES = {
     "lf_zigbee_correlator": ("segment pair sums", re.compile(r"\bpair_[iq]\s*\[g\]\s*\[k\]\s*<=")),
 }
-
-results = []
-
-
-def report(name, passed, detail):
-    results.append(passed)
-    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-
 
 # Netlist
 def read_netlist(path):
@@ -244,14 +235,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     options = parser.parse_args()
-    for step in (lambda: check_gating(options.kit, options.netlist), lambda: check_isolation(options.rtl)):
-        try:
-            step()
-        except Exception as error:
-            report("read", False, f"{type(error).__name__}: {error}")
-    passed = sum(results)
-    print(f"{passed} passed, {len(results) - passed} failed")
-    sys.exit(0 if all(results) else 1)
+    run_checks("read", lambda: check_gating(options.kit, options.netlist), lambda: check_isolation(options.rtl))
 
 
 if __name__ == "__main__":

@@ -1,8 +1,10 @@
 """Cell functions of the kits' standard cells, read from their Liberty."""
 
+import functools
 import glob
 import gzip
 import itertools
+import operator
 import os
 import re
 
@@ -34,15 +36,22 @@ class Cell:
         return [pin for pin, direction in self.pins.items() if direction == "output"]
 
 
-def read(kit):
-    cells = {}
-    patterns = LIBERTY[kit]
-    paths = sorted(itertools.chain.from_iterable(glob.glob(os.path.join(FLOW_HOME, p)) for p in patterns))
+def files(kit):
+    paths = sorted(itertools.chain.from_iterable(glob.glob(os.path.join(FLOW_HOME, p)) for p in LIBERTY[kit]))
     if not paths:
         raise FileNotFoundError(f"no Liberty for {kit} under {FLOW_HOME}")
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as text:
+    return paths
+
+
+def open_text(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    return opener(path, "rt")
+
+
+def read(kit):
+    cells = {}
+    for path in files(kit):
+        with open_text(path) as text:
             parse(text, cells)
     return cells
 
@@ -88,7 +97,9 @@ def parse(text, cells):
 
 
 # Boolean expressions
-def evaluate(expression, values):
+@functools.lru_cache(maxsize=None)
+def tree(expression):
+    """A Liberty function as nested tuples: (name, n), (constant, 0|1), (not|group, x), (and|xor|or, x, y)."""
     tokens = TOKEN.findall(expression)
     position = 0
 
@@ -103,40 +114,56 @@ def evaluate(expression, values):
     def primary():
         token = take()
         if token == "!":
-            value = 1 - primary()
+            node = ("not", primary())
         elif token == "(":
-            value = either()
+            node = ("group", either())
             take()
+        elif token in ("0", "1"):
+            node = ("constant", int(token))
         else:
-            value = int(token) if token in ("0", "1") else values[token]
+            node = ("name", token)
         while peek() == "'":
             take()
-            value = 1 - value
-        return value
+            node = ("not", node)
+        return node
 
     def both():
-        value = primary()
+        node = primary()
         while peek() in ("*", "&") or (peek() not in (None, "+", "|", "^", ")")):
             if peek() in ("*", "&"):
                 take()
-            value &= primary()
-        return value
+            node = ("and", node, primary())
+        return node
 
-    def exclusive():
-        value = both()
-        while peek() == "^":
+    def joined(operation, operators, operand):
+        node = operand()
+        while peek() in operators:
             take()
-            value ^= both()
-        return value
+            node = (operation, node, operand())
+        return node
 
     def either():
-        value = exclusive()
-        while peek() in ("+", "|"):
-            take()
-            value |= exclusive()
-        return value
+        return joined("or", ("+", "|"), lambda: joined("xor", ("^",), both))
 
     return either()
+
+
+OPERATIONS = {"and": operator.and_, "xor": operator.xor, "or": operator.or_}
+
+
+def evaluate(expression, values):
+    def value(node):
+        if node[0] == "name":
+            return values[node[1]]
+        if node[0] == "constant":
+            return node[1]
+        if node[0] == "not":
+            return 1 - value(node[1])
+        if node[0] == "group":
+            return value(node[1])
+        return OPERATIONS[node[0]](value(node[1]), value(node[2]))
+
+    return value(tree(expression))
 
 
 def variables(expression):
@@ -188,6 +215,16 @@ def scan_pins(cell):
         off = depends_on(state, names, {enable: 0})
         if len(on) == 1 and len(off) == 1 and on != off:
             return enable, on.pop(), off.pop()
+    return None
+
+
+def shift_input(cell):
+    """The pin that takes chain data in shift mode, or None."""
+    cell_kind = kind(cell) if cell else None
+    if cell_kind == "flop" and scan_pins(cell):
+        return scan_pins(cell)[1]
+    if cell_kind == "latch":
+        return variables(cell.storage_attributes["data_in"])[0]
     return None
 
 

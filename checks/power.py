@@ -9,12 +9,11 @@ import os
 import re
 import shlex
 import subprocess
-import sys
 import tempfile
 
 import cell_models
+from common import ROOT, report, run_checks
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 DUMP = os.path.join(ROOT, "checks", "power_dump.sv")
 SCRIPT = os.path.join(ROOT, "checks", "power.tcl")
@@ -40,20 +39,6 @@ KITS = {
 RUNS = ("idle", "one_listener", "workload")
 
 SAIF_LINE = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) .*\(TC (\d+)\)\)$")
-
-results = []
-
-
-def report(name, passed, detail):
-    results.append(passed)
-    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-
-
-def finish():
-    passed = sum(results)
-    print(f"{passed} passed, {len(results) - passed} failed")
-    sys.exit(0 if results and all(results) else 1)
-
 
 def run(command, **options):
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, **options)
@@ -290,8 +275,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except Exception as error:
-        report("run", False, f"{type(error).__name__}: {error}")
-    finish()
+    run_checks("run", main)

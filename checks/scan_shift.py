@@ -6,30 +6,15 @@ import os
 import random
 import re
 import subprocess
-import sys
 import tempfile
 
 import cell_models
 import liberty
+from common import ROOT, report, run_checks
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "checks", "scan_shift_tb.sv")
 CHAINS = 8
 SHIFT_PERIOD_NS = {"ihp": 40.0, "asap7": 10.0}
-
-results = []
-
-
-def report(name, passed, detail):
-    results.append(passed)
-    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-
-
-def finish():
-    passed = sum(results)
-    print(f"{passed} passed, {len(results) - passed} failed")
-    sys.exit(0 if results and all(results) else 1)
-
 
 # Chain tracing
 class Tracer:
@@ -51,15 +36,8 @@ class Tracer:
         return liberty.kind(self.cells[self.netlist.instances[instance][0]])
 
     def shift_input(self, instance):
-        """The pin that takes the chain's data in shift mode, or None."""
         master, _ = self.netlist.instances[instance]
-        cell = self.cells.get(master)
-        kind = liberty.kind(cell) if cell else None
-        if kind == "flop" and liberty.scan_pins(cell):
-            return liberty.scan_pins(cell)[1]
-        if kind == "latch":
-            return liberty.variables(cell.storage_attributes["data_in"])[0]
-        return None
+        return liberty.shift_input(self.cells.get(master))
 
     def stage_inversion(self, instance, output):
         """1 if the output pin shows the inverse of a bit that the stage took in shift mode."""
@@ -248,8 +226,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except Exception as error:
-        report("run", False, f"{type(error).__name__}: {error}")
-    finish()
+    run_checks("run", main)

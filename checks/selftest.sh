@@ -8,6 +8,14 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
 failed=0
+no_placed="no placed database given (selftest.sh ihp|asap7 PLACED.odb)"
+no_placed_asap7="no placed ASAP7 database given (selftest.sh KIT PLACED.odb ASAP7_PLACED.odb)"
+
+# fail NAME DETAIL
+fail() {
+  echo "FAIL $1: $2"
+  failed=$((failed + 1))
+}
 
 # expect NAME PATTERN COMMAND...: the command exits with failure and prints PATTERN
 expect() {
@@ -16,27 +24,37 @@ expect() {
   shift 2
   local output
   if output=$("$@" 2>&1); then
-    echo "FAIL $name: passed its bad input"
-    failed=$((failed + 1))
+    fail "$name" "passed its bad input"
   elif grep -q "^$pattern" <<<"$output"; then
     echo "PASS $name: $(grep -m1 "^$pattern" <<<"$output")"
     passed=$((passed + 1))
   else
-    echo "FAIL $name: failed without '$pattern': $(tail -n 3 <<<"$output" | tr '\n' ' ')"
-    failed=$((failed + 1))
+    fail "$name" "failed without '$pattern': $(tail -n 3 <<<"$output" | tr '\n' ' ')"
+  fi
+}
+
+# break_copy NAME PLACED MISSING SCRIPT COPY: SCRIPT writes COPY, a broken copy of PLACED, or NAME fails
+break_copy() {
+  local name=$1
+  local placed=$2
+  local missing=$3
+  local script=$4
+  local copy=$5
+  local log=${copy%.*}.log
+  if [[ -z $placed || ! -f $placed ]]; then
+    fail "$name" "$missing"
+    return 1
+  fi
+  if ! PLACED=$placed BROKEN=$copy openroad -exit -no_init "$script" >"$log" 2>&1; then
+    fail "$name" "$script did not run: $(tail -n 1 "$log")"
+    return 1
   fi
 }
 
 # Floorplan, on broken copies of a placed database
 for case in pin_swap:"FAIL pin order" scan_cut:"FAIL scan chains"; do
   name=${case%%:*}
-  if [[ -z $placed || ! -f $placed ]]; then
-    echo "FAIL floorplan $name: no placed database given (selftest.sh ihp|asap7 PLACED.odb)"
-    failed=$((failed + 1))
-  elif ! PLACED=$placed BROKEN=$work/$name.odb openroad -exit -no_init "tests/cases/floorplan_$name.tcl" >"$work/$name.log" 2>&1; then
-    echo "FAIL floorplan $name: tests/cases/floorplan_$name.tcl did not run: $(tail -n 1 "$work/$name.log")"
-    failed=$((failed + 1))
-  else
+  if break_copy "floorplan $name" "$placed" "$no_placed" "tests/cases/floorplan_$name.tcl" "$work/$name.odb"; then
     expect "floorplan $name" "${case#*:}" python3 checks/floorplan.py "$kit" "$work/$name.odb"
   fi
 done
@@ -46,13 +64,7 @@ replay() {
   cat "$2"
   return "$1"
 }
-if [[ -z $placed || ! -f $placed ]]; then
-  echo "FAIL scan_shift: no placed database given (selftest.sh ihp|asap7 PLACED.odb)"
-  failed=$((failed + 1))
-elif ! PLACED=$placed BROKEN=$work/scan_faults.v openroad -exit -no_init tests/cases/scan_shift_faults.tcl >"$work/scan_faults.log" 2>&1; then
-  echo "FAIL scan_shift: tests/cases/scan_shift_faults.tcl did not run: $(tail -n 1 "$work/scan_faults.log")"
-  failed=$((failed + 1))
-else
+if break_copy scan_shift "$placed" "$no_placed" tests/cases/scan_shift_faults.tcl "$work/scan_faults.v"; then
   python3 checks/scan_shift.py "$kit" "$work/scan_faults.v" >"$work/scan_shift.out" 2>&1
   status=$?
   expect "scan_shift cut" "FAIL chain 2: breaks" replay $status "$work/scan_shift.out"
@@ -60,13 +72,7 @@ else
 fi
 
 # Power, on a copy of a placed database with flops toggling on the free clock
-if [[ -z $placed || ! -f $placed ]]; then
-  echo "FAIL power: no placed database given (selftest.sh ihp|asap7 PLACED.odb)"
-  failed=$((failed + 1))
-elif ! PLACED=$placed BROKEN=$work/toggles.odb openroad -exit -no_init tests/cases/power_free_toggles.tcl >"$work/toggles.log" 2>&1; then
-  echo "FAIL power: tests/cases/power_free_toggles.tcl did not run: $(tail -n 1 "$work/toggles.log")"
-  failed=$((failed + 1))
-else
+if break_copy power "$placed" "$no_placed" tests/cases/power_free_toggles.tcl "$work/toggles.odb"; then
   expect "power idle share" "FAIL idle / workload" python3 checks/power.py "$kit" "$work/toggles.odb" --work "$work/power"
 fi
 
@@ -79,13 +85,7 @@ expect "gating share" "FAIL gated flops" python3 checks/gating.py ihp tests/case
 expect "gating isolation" "FAIL isolation" python3 checks/gating.py ihp tests/cases/gating_ungated.v --rtl tests/cases/isolation_missing
 
 # SLVT share, on a copy of a placed ASAP7 database with every RVT cell made SLVT
-if [[ -z $placed_asap7 || ! -f $placed_asap7 ]]; then
-  echo "FAIL slvt: no placed ASAP7 database given (selftest.sh KIT PLACED.odb ASAP7_PLACED.odb)"
-  failed=$((failed + 1))
-elif ! PLACED=$placed_asap7 BROKEN=$work/slvt.odb openroad -exit -no_init tests/cases/slvt_all.tcl >"$work/slvt.log" 2>&1; then
-  echo "FAIL slvt: tests/cases/slvt_all.tcl did not run: $(tail -n 1 "$work/slvt.log")"
-  failed=$((failed + 1))
-else
+if break_copy slvt "$placed_asap7" "$no_placed_asap7" tests/cases/slvt_all.tcl "$work/slvt.odb"; then
   expect "slvt share" "FAIL slvt share" python3 checks/slvt.py "$work/slvt.odb"
 fi
 
