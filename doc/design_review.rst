@@ -72,10 +72,10 @@ the test or run that covers it, and that cover's last result.
      - The ``cfg_clk`` flops form one segment at the head of one chain, then
        a lockup latch clocked by ``cfg_clk`` into the ``clk`` flops. Every
        chain ends on a ``clk`` flop.
-     - Scan shift simulation through every chain of both placed databases:
-       pass. Sign-off's shift-mode hold on IHP: fails by up to 0.87 ns at
-       the fast corner between ``cfg_clk`` and ``clk`` registers, which the
-       flow does not time together (pending).
+     - Scan shift simulation through every chain of both final netlists:
+       pass. Sign-off's shift-mode hold failed by up to 0.87 ns at the fast
+       corner between ``cfg_clk`` and ``clk`` registers on the first IHP
+       pass, and is met on both final layouts (IHP run 6, ASAP7 run 3).
    * - DR-7
      - 18 gate levels per stage do not fit 645 ps (ASAP7) or 4.0 ns (IHP) of
        logic. The BLE popcount's second stage took 6.0 ns and 1,020 ps.
@@ -84,8 +84,8 @@ the test or run that covers it, and that cover's last result.
        in three stages, the rotation table registered ahead of the partial
        products.
      - Placed timing at the slow corner: ASAP7 met, IHP -0.645 ns on a
-       clock-entry enable before the tree, met after it. Routed IHP: -0.117 ns
-       in a history read multiplexer (pending).
+       clock-entry enable before the tree, met after it. Sign-off setup:
+       +0.064 ns on IHP run 6 and +45.7 ps on ASAP7 run 3.
    * - DR-8
      - The planned stores need 6,042 flops, which on IHP cost 427,500 um2 as
        scan flops with reset ties, so the planned 1,390 x 870 um core is too
@@ -94,7 +94,7 @@ the test or run that covers it, and that cover's last result.
      - Outline sized from the area of the first synthesis, each history in
        half of the north band, ties shared.
      - Outline from the first synthesis's area and the growth after
-       placement; final layouts at 57.7% (IHP) and 57.3% (ASAP7).
+       placement; final layouts at 57.7% (IHP) and 57.2% (ASAP7).
    * - DR-9
      - Unit gates at the root took their enables from flops across the die.
        On IHP the history gate's enable returns about 1.25 mm and meets its
@@ -106,8 +106,8 @@ the test or run that covers it, and that cover's last result.
        power was 18.8% (IHP) and 18.7% (ASAP7) of the workload on the first
        final layouts, most of it in the tree builder's delay chains of its
        largest buffer, which run free; with a smaller tree buffer and the
-       chains rebuilt of small buffers, 10.5% (IHP run 6) and 10.8% (ASAP7
-       run 2) (``runs/final_clock.rst``).
+       chains rebuilt of small buffers, 10.5% (IHP run 6) and 10.7% (ASAP7
+       run 3) (``runs/final_clock.rst``).
    * - DR-10
      - ``hold_ble`` had no detector behind it, so hold could never rise
        before commit.

@@ -311,19 +311,26 @@ figure does not exist at that stage.
      - 0
      - .
      - .
-   * - ASAP7 run 3, detailed route, not finished when this landed
+   * - ASAP7 run 3, detailed route
+     - +45.7 ps (final report)
+     - 0
      - .
      - .
+     - 0 (from 10,931, 7 passes)
+     - 8,395 um2, 57%
+   * - ASAP7 run 3, sign-off
+     - +45.7 ps
+     - 0
+     - +4.1 ps (FF), +12.2 ps (SS)
      - .
-     - .
-     - 6 after pass 5 (from 10,931)
-     - .
+     - 0 judged (17,454 stock markers)
+     - 8,343 um2, 57.2%
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.
 
 Pictures, from ``runs/pictures.py``: ``ihp/layout.png`` and
-``asap7/layout.png`` are the routed layouts of IHP run 6 and ASAP7 run 2
+``asap7/layout.png`` are the routed layouts of IHP run 6 and ASAP7 run 3
 (KLayout from the GDS; on ASAP7 the cells' threshold-voltage layers cover
 most of the core), and ``ihp/congestion.png`` and ``asap7/congestion.png``
 the share of routing tracks that global route used in each tile of the same
@@ -333,4 +340,4 @@ their check lines.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level, written by ``signoff run ... --record``: IHP run 6 and ASAP7
-run 2.
+run 3.

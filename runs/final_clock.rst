@@ -252,8 +252,8 @@ have run past the session. It was stopped; nothing of it reached the
 layout that sign-off reads, and the script stays for a run with the time
 it needs.
 
-ASAP7 run 3 (in detailed routing when this landed)
---------------------------------------------------
+ASAP7 run 3
+-----------
 
 Built by the flow of commit ``f479495`` on 7 threads: run 2's flow with the
 fixed port-skew hook, and the scan inputs' earliest arrival 20 ps before the
@@ -279,23 +279,70 @@ were up to 84.5 ps out. Global route had no overflow, with Metal2 at
 56.4% (run 2: 63.6%), and left +1.6 ps of setup and +12.0 ps of hold on
 its own estimate.
 
-Detailed routing ran on a machine shared with the IHP flow, its sign-off
-and CI. Markers after each pass:
+Detailed routing first ran on a machine shared with the IHP flow, its
+sign-off and CI, and was stopped with its session in the seventh pass,
+about 4 h 50 min in. A second try was lost with the machine. The layout was then built again from commit ``6a544fa``
+on a new machine, on 7 threads, beside an IHP rebuild for its first hour.
+Every line above came out the same, as did the markers of the first six
+passes, and the router reached 0 in 3 h 16 min:
 
-======  ========
-Pass    Markers
-======  ========
-0       10,931
-1       1,041
-2       546
-3       18
-4       6
-5       6
-======  ========
+======  ========  ==========
+Pass    Markers   Time
+======  ========  ==========
+0       10,931    59 min
+1       1,041     75 min
+2       546       36 min
+3       18        16 min
+4       6         41 s
+5       6         21 s
+6       0         9 min
+======  ========  ==========
 
-Run 2 had 10,813 after its first pass.
+Run 2 had 10,813 after its first pass and reached 0 in 7 passes too. The
+six markers of passes 4 and 5 were four end-of-line rules on one M2
+wire of a register file clock net (``clknet_0_u_filter1.entry[29]``, at a
+pin of ``u_filter1.entry[27].value_i[9]``) and two M3 spacings to the VSS
+grid. The kit has no antenna rules, so no antenna round ran. The
+flow's final report had +45.7 ps of setup at the slow corner, 8,395 um2 at
+57%.
 
-The seventh pass was under way with 6 markers, about 4 h 50 min into
-detailed routing (the first pass alone took 65 minutes), when this landed.
-Run 3 therefore has no final report, no sign-off run and no own checks,
-and ``signoff/pending`` keeps run 2's figures.
+The whole sign-off run on it
+(``signoff run signoff/landfall_asap7.toml -j 10 --record``), after the
+two rows of run 2 came out of ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 167 s
+   PASS  clocks       16 of 16 items passed, 346 s
+   PASS  routing      6 of 6 items passed, 832 s
+   PASS  drc          3 of 3 items passed, 916 s
+   PASS  ir           2 of 2 items passed, 1095 s
+   PASS  mutants      2 of 2 items passed, 1513 s
+   SIGNOFF PASS landfall_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+A first sign-off run, started with the two rows still in place, failed
+both of them with "nothing fails under the pending row" and was stopped.
+The worst hold hop is now a functional one (``u_history1.smp_seq[5]`` to
+``u_arbiter.position[1].upcoming[5]``, +4.1 ps at FF). At SS and TT the
+worst is a scan input, ``scan_in[0]`` to the head of chain 0 at +12.2 ps,
+so the ``scan_in[1]`` hop that missed by 6.3 ps on run 2 has at least that.
+
+=========================  ===============  ===============
+Sign-off figure            Run 2            Run 3
+=========================  ===============  ===============
+Setup, SS                  +59.8 ps         +45.7 ps
+Hold, worst corner         -6.3 ps (SS)     +4.1 ps (FF)
+Port skew, SS              84.5 ps          19.5 ps
+Clock skew                 124 ps           111 ps
+IR drop, VDD               1.11%            1.11% (7.8 mV)
+DRC, judged markers        0                0 (17,454 stock)
+Workload power, TT         6.98 mW          6.97 mW
+Mutants caught             27 of 30         27 of 30
+=========================  ===============  ===============
+
+The project's own checks on the same layout (``make final-checks-asap7``
+as separate commands): utilization 57.2% on 155.2 x 98.0 um (1.583:1),
+8 chains of 1,240 to 1,241 flops that all shift intact, 99.2% of flops
+behind a clock gate, 11 of 11 isolation checks, SLVT 13.5% (7,702 of
+57,099 cells), and with ``checks/power.py`` idle 10.7% (0.749 of
+6.998 mW) and one listener 52.4% (3.668 mW).

@@ -3,19 +3,19 @@ landfall_asap7,bench_adc_interval_cycles,8
 landfall_asap7,bench_output_interval_cycles,32
 landfall_asap7,bench_power_from_ns,243.3
 landfall_asap7,bench_power_to_ns,101303
-landfall_asap7,cell_area_um2,8350.35
+landfall_asap7,cell_area_um2,8343.07
 landfall_asap7,core_area_um2,14668.5
 landfall_asap7,die_area_um2,15210.8
 landfall_asap7,excepted_endpoints,770
 landfall_asap7,exceptions,10
-landfall_asap7,hold_slack_ns,-0.006323
+landfall_asap7,hold_slack_ns,0.004142
 landfall_asap7,max_delays_ns,0.8889
 landfall_asap7,period_ns,0.8889
-landfall_asap7,power_mw,6.97922
-landfall_asap7,setup_slack_ns,0.059754
+landfall_asap7,power_mw,6.96525
+landfall_asap7,setup_slack_ns,0.045666
 landfall_asap7,synth_cells,48780
 landfall_asap7,timed_endpoints,40582
-landfall_asap7,wire_length_um,205596
+landfall_asap7,wire_length_um,205230
 landfall_ihp,bench_adc_interval_cycles,8
 landfall_ihp,bench_output_interval_cycles,32
 landfall_ihp,bench_power_from_ns,243.3

@@ -14,48 +14,38 @@ hardened from the same RTL on IHP SG13G2 at 180 MHz and on ASAP7 at
 
 *IHP SG13G2, final RTL, run 6 after detailed routing: 1774 x 1119 um core, 57.7% utilization, pins on the south edge.*
 
+![ASAP7 layout of the final RTL after detailed routing](runs/asap7/layout.png)
+
+*ASAP7, final RTL, run 3 after detailed routing: 155.2 x 98.0 um outline, 57.2% utilization, pins on the south edge.*
+
 ## Status
 
-IHP SG13G2 is signed off: `signoff run signoff/landfall_ihp.toml` ends
-in SIGNOFF PASS on run 6, with every check passed or not applicable and
-no row in `signoff/pending`.
-
-ASAP7 is not signed off. Its run 2 passes setup at every corner (+59.8 ps
-at SS), the grid, IR drop, LVS, DRC, equivalence, crossings, gate-level
-simulation, power, coverage and mutants. It misses hold by 6.3 ps on one
-scan input hop, and port skew (84.5 ps against 44.4 ps at SS), because the
-layout was built before the port-skew hook found registers with a bracket
-in their name, so the ADC input and output registers were never moved.
-Both misses stand in `signoff/pending`.
-
-ASAP7 run 3 is built from this commit, with the fixed hook and 20 ps more
-hold margin on the scan inputs in the flow. At the clock tree every port
-register was within +17.8 ps of the mean arrival, and global route had no
-overflow with +1.6 ps of setup and +12.0 ps of hold on the flow's
-estimate. Its detailed routing had not finished when this landed
-(6 markers after its sixth pass, from 10,931 after the first), so it has no sign-off run yet.
+Both kits are signed off. `signoff run signoff/landfall_ihp.toml` ends in
+SIGNOFF PASS on IHP run 6, and `signoff run signoff/landfall_asap7.toml`
+on ASAP7 run 3, each with every check passed or not applicable and no row
+in `signoff/pending`. Both layouts are built by the flow as committed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, IHP | 180 MHz, setup at slow, hold at fast | setup +0.064 ns, hold +0.032 ns | IHP run 6, sign-off |
-| Core clock, ASAP7 | 1.125 GHz | setup +59.8 ps at SS; hold -6.3 ps (SS), -5.6 ps (FF) on 1 endpoint, open | ASAP7 run 2, sign-off |
-| Shift mode | 25 MHz (IHP), 100 MHz (ASAP7), hold at both corners | IHP met; ASAP7 hold as above on the same hop | sign-off, both kits |
+| Core clock, ASAP7 | 1.125 GHz | setup +45.7 ps at SS, hold +4.1 ps at FF | ASAP7 run 3, sign-off |
+| Shift mode | 25 MHz (IHP), 100 MHz (ASAP7), hold at both corners | met at every corner on both kits | sign-off, both kits |
 | Port budgets | ADC in 40%, stream out 40%, AGC out 55%, register port 50% | in the SDC, counted from the mean clock arrival; sign-off's sdc and constrained checks pass | sign-off, both kits |
-| Port skew | 300 ps (IHP), 5% of the period (ASAP7) of the mean | IHP 0.143 ns; ASAP7 84.5 ps (SS) and 59.6 ps (TT) against 44.4 ps, open | IHP run 6, ASAP7 run 2, sign-off |
+| Port skew | 300 ps (IHP), 5% of the period (ASAP7) of the mean | IHP 0.143 ns; ASAP7 19.5 ps (SS) | IHP run 6, ASAP7 run 3, sign-off |
 | Throughput | one ADC sample per 8 cycles, one output sample per 32 | 8 and 32 cycles | bench, workload run |
 | Hit to commit pins | at most 4 cycles | 2 cycles (RTL assertion) | bench |
-| Utilization and outline | 58% on 1.6:1, long side south | IHP 57.7%, 1.586:1; ASAP7 57.3%, 1.583:1 | `checks/floorplan.py --final` on both final layouts |
+| Utilization and outline | 58% on 1.6:1, long side south | IHP 57.7%, 1.586:1; ASAP7 57.2%, 1.583:1 | `checks/floorplan.py --final` on both final layouts |
 | Signal layers | IHP Metal1 to Metal5; ASAP7 M1 to M7 | routing checks pass | sign-off, both kits |
 | SLVT share, ASAP7 | at most 32% | 13.5% | `checks/slvt.py` on the final layout |
 | Static IR drop | 2% per rail | IHP 0.36% (VDD) and 0.34% (VSS); ASAP7 1.11% (7.8 mV) | sign-off, feed points at both ends of each top strap |
-| Idle power | at most 15% of full load | IHP 10.5% (2.551 of 24.3 mW); ASAP7 10.8% (0.756 of 7.011 mW) | `checks/power.py` on the final layouts, extracted parasitics, typical corner |
-| One listener | at most 60% of full load | IHP 54.9% (13.34 mW); ASAP7 52.5% (3.681 mW) | `checks/power.py`, as above |
-| Full-load power | measured at the typical corner | IHP 24.3 mW; ASAP7 7.011 mW | `checks/power.py`, workload run |
+| Idle power | at most 15% of full load | IHP 10.5% (2.551 of 24.3 mW); ASAP7 10.7% (0.749 of 6.998 mW) | `checks/power.py` on the final layouts, extracted parasitics, typical corner |
+| One listener | at most 60% of full load | IHP 54.9% (13.34 mW); ASAP7 52.4% (3.668 mW) | `checks/power.py`, as above |
+| Full-load power | measured at the typical corner | IHP 24.3 mW; ASAP7 6.998 mW | `checks/power.py`, workload run |
 | Flops behind clock gates | at least 92% | 99.2% on both kits | `checks/gating.py` on the final netlists |
 | Operand isolation | every multiplier and tree | 11 of 11 checks pass on both kits | `checks/gating.py` |
 | Scan | 8 chains balanced to one flop | 1,240 to 1,241 flops; all 8 chains shift intact on both final netlists | `checks/floorplan.py --final`, `checks/scan_shift.py` |
 | Cells | about 29,000 (IHP), 46,000 (ASAP7) | 47,847 and 46,382 logic cells | synthesis of the final RTL |
-| DRC and LVS | IHP clean, no waiver; ASAP7 no class beyond a stock block's | IHP: 0 markers in the KLayout deck, LVS clean. ASAP7: DRC passes (17,380 markers in 15 rules that stock blocks break too, on 36 of 160 windows), LVS clean | sign-off, both kits |
+| DRC and LVS | IHP clean, no waiver; ASAP7 no class beyond a stock block's | IHP: 0 markers in the KLayout deck, LVS clean. ASAP7: DRC passes (17,454 markers in 15 rules that stock blocks break too, on 36 of 160 windows), LVS clean | sign-off, both kits |
 | Coverage | 90% of lines and branches | passes on both levels (ASAP7 99.6% of lines, 97.9% of branches) | sign-off's coverage check, final runs |
 
 The cell estimate for IHP was not met: the kit has no full-adder cell and
@@ -79,34 +69,27 @@ through `make bench-ihp` and `make bench-asap7`.
 
 ## Build commits
 
-The IHP layout of run 6 is built by the flow as committed, and was built
-twice from it with the same result. The ASAP7 layout of run 2 was built by
-the flow of commit `6b2b002`; `port_skew.tcl` and the ASAP7 flow's scan
-input constraints changed after it, so `make signoff` from this commit
-builds ASAP7 run 3.
+Both layouts are built by the flow of this commit. IHP run 6 was built
+three times, the last on a new machine, with the same logs and pictures.
+ASAP7 run 3 was built twice to global route with the same figures, and
+once through detailed routing to GDS.
 
 ## Open items
 
-Rows in `signoff/pending`, each with its figure and cause:
-
-- `landfall_asap7:slack:hold/*`: -6.3 ps at SS on one hop, `scan_in[1]`
-  to the head of scan chain 1. The flow repaired hold to +12.0 ps on its
-  own estimate; sign-off's extraction reads this hop 18 ps worse.
-- `landfall_asap7:clocks:port_skew/func/*/clk`: 84.5 ps at SS against
-  44.4 ps; the layout predates the port-skew hook's fix.
-
-Both rows give run 2's figures, the last layout with a sign-off run.
+`signoff/pending` is empty. ASAP7 run 2's two rows (hold on the head of
+scan chain 1 and port skew) came out when run 3 passed them.
 
 Outside the sign-off command:
 
-- The ASAP7 clock tree spreads its registers' arrivals over 124 ps at SS
+- The ASAP7 clock tree spreads its registers' arrivals over 111 ps at SS
   (sign-off's clock skew), and the IHP tree over 1.04 ns; port skew is met
   on IHP by moving the port registers' gates, not by a better balanced
   tree. The tree builder balances gated branches coarsely.
-- ASAP7 hold repair took 7,502 buffers at a 12 ps margin on run 2 (7,422
-  on run 3), most of them on scan hops.
+- ASAP7 hold repair took 7,422 buffers at a 12 ps margin on run 3, most
+  of them on scan hops.
 - Three mutants survive the bench on both levels and a fourth on ASAP7.
-  IHP catches 28 of 30 and 19 of 20 in control logic. Survivor 2
+  IHP catches 28 of 30 and 19 of 20 in control logic, ASAP7 27 of 30 and
+  19 of 20. Survivor 2
   (`restart_settle[0]` stuck at 0 in the arbiter) and survivor 92
   (`held_age_valid` reset to 1) change no output, since no hit can arrive
   in the one cycle where the flag alone decides and the held-hit flag
@@ -121,7 +104,8 @@ Outside the sign-off command:
   at the disable. No bench case disables BLE with the hold high, so the
   difference is untested; the specification does not say which is meant.
 - The bench's 12 runs took 76 s together on the last IHP sign-off, with
-  the machine shared, against the command's guide of 40 s.
+  the machine shared, and 59 s on the ASAP7 run 3 sign-off, against the
+  command's guide of 40 s.
 
 No row is a fault of the `signoff` command.
 
