@@ -45,7 +45,7 @@ in `signoff/pending`. Both layouts are built by the flow as committed.
 | Operand isolation | every multiplier and tree | 11 of 11 checks pass on both kits | `checks/gating.py` |
 | Scan | 8 chains balanced to one flop | 1,240 to 1,241 flops; all 8 chains shift intact on both final netlists | `checks/floorplan.py --final`, `checks/scan_shift.py` |
 | Cells | about 29,000 (IHP), 46,000 (ASAP7) | 47,847 and 46,382 logic cells | synthesis of the final RTL |
-| DRC and LVS | IHP clean, no waiver; ASAP7 no class beyond a stock block's | IHP: 0 markers in the KLayout deck, LVS clean. ASAP7: DRC passes (17,454 markers in 15 rules that stock blocks break too, on 36 of 160 windows), LVS clean | sign-off, both kits |
+| DRC and LVS | IHP clean, no waiver; ASAP7 no class beyond a stock block's | IHP: 0 markers in the KLayout deck, LVS clean. ASAP7: DRC passes (17,454 markers in 15 rules that stock blocks break too, on 36 of 160 windows); its LVS check passes, though the kit has no LVS deck, so the GDS metal is traced to the cell pins and no device is extracted | sign-off, both kits |
 | Coverage | 90% of lines and branches | passes on both levels (ASAP7 99.6% of lines, 97.9% of branches) | sign-off's coverage check, final runs |
 
 The cell estimate for IHP was not met: the kit has no full-adder cell and
