@@ -16,7 +16,9 @@ flow_work = $(abspath $(FLOW_BUILD))/$(1)
 flow_platform_ihp := ihp-sg13g2
 flow_platform_asap7 := asap7
 flow_results = $(call flow_work,$(1))/results/$(flow_platform_$(1))/landfall_$(1)/base
-flow_make = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps of a stage are independent goals, so they run one at a
+# time even when the caller runs kits side by side with -j
+flow_make = cd $(FLOW_ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call flow_work,$(1)) $(FLOW_ARGS)
 
 # Steps, product and predecessor of each stage
@@ -93,9 +95,9 @@ $(flow_eco_results)/6_final.gds: $(call flow_results,asap7)/6_final.gds $(FLOW_R
 	mkdir -p $(flow_eco_results)
 	cp $(addprefix $(call flow_results,asap7)/,5_route.odb 5_route.sdc 1_2_yosys.v 1_synth.sdc clock_period.txt) \
 	  $(flow_eco_results)/
-	cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/asap7/config.mk \
+	cd $(FLOW_ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/asap7/config.mk \
 	  WORK_HOME=$(FLOW_ECO_ASAP7) $(FLOW_ARGS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_asap7.tcl
-	cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/asap7/config.mk \
+	cd $(FLOW_ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/asap7/config.mk \
 	  WORK_HOME=$(FLOW_ECO_ASAP7) $(FLOW_ARGS) do-finish do-gds
 	test -f $@
 
