@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 6
 include flow/Makefile
 include flow/views.mk
 
-.PHONY: test ci model-test tables cases checks-selftest four-state slvt trial signoff views
+.PHONY: test ci model-test tables cases checks-selftest four-state slvt trial signoff release views
 
 test: ci
 
@@ -25,7 +25,7 @@ cases:
 # and the floorplan and scan targets on the placed database, and the whole
 # sign-off on the final layout
 define kit_targets
-.PHONY: bench-$(1) early-$(1) floorplan-$(1) signoff-$(1) final-checks-$(1)
+.PHONY: bench-$(1) early-$(1) floorplan-$(1) signoff-$(1) release-$(1) final-checks-$(1)
 bench-$(1):
 	signoff run signoff/landfall_$(1).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/$(1)-bench
@@ -37,8 +37,13 @@ early-$(1): flow-$(1)-gp
 floorplan-$(1): flow-$(1)-gp
 	$(PYTHON) checks/floorplan.py $(1) $(call flow_results,$(1))/3_3_place_gp.odb
 
-signoff-$(1): flow-$(1)-final
+signoff-$(1): flow-$(1)-final views-$(1)
 	signoff run signoff/landfall_$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)
+	$(MAKE) --no-print-directory final-checks-$(1)
+
+# The release run: every bar, nothing open
+release-$(1): flow-$(1)-final views-$(1)
+	signoff run signoff/landfall_$(1).toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)-release
 	$(MAKE) --no-print-directory final-checks-$(1)
 
 # The project's own checks on the final layout
@@ -78,7 +83,9 @@ ci: model-test
 trial:
 	$(MAKE) --no-print-directory -j 2 flow-ihp-dp flow-asap7-dp
 
-# Sign-off: both kits to GDS, then every check; hand-off views
+# Sign-off: both kits to GDS, hand-off views, then every check
 signoff: signoff-ihp signoff-asap7
+
+release: release-ihp release-asap7
 
 views: views-ihp views-asap7

@@ -109,8 +109,87 @@ output registers. Every pin is on the south edge, on a vertical layer, in the
 order of :doc:`interface`, placed by a script that reads that order from the
 port table. A partial placement blockage one pin-access depth deep runs
 along the south edge, so the multipliers and output registers do not crowd
-the pins. The flow places the units by connectivity, and the floorplan
-script reports where each unit landed against its band.
+the pins. The flow places the units by connectivity, and
+``runs/units.py`` shows where each unit landed against its band (see Unit
+placement below).
+
+Unit placement
+--------------
+
+The pictures show the final layouts of IHP run 6 (top) and ASAP7 run 3,
+with the cells of each unit in its own colour. The clock tree and the
+buffers that the flow added (repair, hold, port and scan buffers) are grey,
+and fill, tap and antenna cells are left out. Each band of the table
+above is dashed in the colours of the units planned for it. The table does not size the south band or the
+columns, so the south band is taken as deep as the north one (30% of the
+height) and the columns as thirds of the width. Synthesis leaves most gates
+without a name, so a gate counts with the unit of the nearest named
+registers that it feeds.
+
+.. image:: ../runs/ihp/units.png
+
+.. image:: ../runs/asap7/units.png
+
+``runs/units.py`` draws each picture from the kit's ``6_final.odb`` and
+prints the figures below: the share of the unit's cell area that lies in
+its band, and the unit's centre as fractions of the core (x from the west
+edge, y from the south edge).
+
+==========================  =============  ==========  ===========  ==========  ===========
+Unit                        Band           IHP, in     IHP centre   ASAP7, in   ASAP7
+                                           band                     band        centre
+==========================  =============  ==========  ===========  ==========  ===========
+history 0                   north west     0%          0.79, 0.44   0%          0.74, 0.45
+history 1                   north east     0%          0.78, 0.17   0%          0.84, 0.21
+filter 0                    middle west    24%         0.44, 0.55   0%          0.70, 0.63
+BLE branch                  middle west    0%          0.29, 0.08   5%          0.32, 0.15
+802.15.4 branch             middle centre  7%          0.29, 0.72   9%          0.22, 0.67
+filter 1                    middle east    34%         0.77, 0.72   5%          0.64, 0.78
+register port and file      south west     100%        0.23, 0.13   94%         0.23, 0.20
+ADC input and clock entry   south centre   49%         0.40, 0.12   69%         0.43, 0.15
+downconverter 0             south centre   0%          0.20, 0.32   57%         0.35, 0.11
+downconverter 1             south centre   1%          0.45, 0.36   7%          0.38, 0.37
+arbiter                     south east     0%          0.39, 0.21   0%          0.50, 0.26
+output stream               south east     0%          0.49, 0.13   22%         0.59, 0.19
+==========================  =============  ==========  ===========  ==========  ===========
+
+The units that serve the pins stay by them. The register port and file
+fills its band on both kits, next to the ``cfg_*`` pins. The ADC input
+registers sit by the ``adc_*`` pins (on IHP just west of the centre
+column), and the output stream sits at the south edge near the west end of
+the ``out_*`` pins, west of its band. The clock entry's enable registers
+stay beside ``clk``, where the global placement hook puts them, but the
+nine unit gates do not. They are still there after detailed placement, and
+the clock tree stage moves each one out into the core (on IHP, the gate of
+``clock_entry[3]`` ends at x 0.75, y 0.61). The gates, and on IHP the ADC
+registers, keep that group's share at 49% (IHP) and 69% (ASAP7).
+
+The other units lie mostly outside their bands on both kits, downconverter
+0 on ASAP7 (57%) aside, because the placer arranged the units by their
+nets. The 802.15.4 branch takes the north west and the middle west, filter
+1 the north band east of it, filter 0 and history 0 the middle band further
+east, and history 1 the south east. The BLE branch and the arbiter are in
+the south band. The placer also packs cells to its target density of 65%,
+so the free area gathers in the north-east corner. We added no region
+guides, because both layouts sign off as they are. What the arrangement
+costs, as far as the runs show it:
+
+- Timing. Setup is met with +0.064 ns (IHP) and +45.7 ps (ASAP7) at
+  sign-off, and this includes the gating checks on the unit gates' enables.
+  The worst IHP path stays inside history 0 (``read_slot`` to ``rd_data``),
+  so it does not depend on where the unit lies. The worst ASAP7 path runs
+  from the arbiter's ``br_restart[0]`` to the enable of history 0's
+  ``position_gate``, whose cells are 9 um apart in x and 8 um in y. The
+  planned bands would put these two units in opposite corners of the core.
+- Congestion. Global route has no overflow, with Metal2 at 53.6% and
+  Metal3 at 55.5% on IHP and M2 at 56.4% on ASAP7. In the congestion
+  pictures 59 of 38,130 tiles are over 90% on IHP and 293 of 46,512 on
+  ASAP7.
+- Wire length. Global route lays 3.80 m of wire on IHP and 0.299 m on
+  ASAP7. No layout with region guides was built, so what the bands would
+  have saved or cost in wire is not known.
+
+The band table therefore describes the plan, not the layouts.
 
 Power grid and layers
 ---------------------

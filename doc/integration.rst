@@ -1,91 +1,656 @@
-Integration notes
-=================
+Landfall-MPL integration notes
+==============================
 
-Landfall-MPL is delivered as one hard macro for each kit. It has no inout
-pins and no analog pins, and every pin is on its south edge so that the
-converter interface and the link-layer controller can abut it there.
+Landfall-MPL listens for BLE 1M and IEEE 802.15.4 frames at the same time,
+on one 10-bit I/Q ADC stream at 16 MS/s. Two independently tuned chains
+downconvert and filter the stream to 4 MS/s. Chain 0 feeds the BLE detector
+and chain 1 the 802.15.4 detector. The first detector that finds a frame
+commits the front end, the committed chain's samples leave on the output
+stream, and the commit and hold lines tell the AGC what the detectors are
+doing. A controller configures the block through a four-phase register port
+on its own clock.
+
+Release 1.0 delivers the block as one flat, logic-only hard macro on each
+kit, hardened from the same RTL. It holds no SRAM, has no analog or inout
+signal pin, and has one supply pair. Every signal pin is on the south edge, so
+that the converter interface and the link-layer controller can abut it
+there. What the ports and registers do is specified in :doc:`interface` and
+:doc:`spec`, and the floorplan, clocking and budgets are derived in
+:doc:`implementation`.
+
+Release 1.0
+-----------
+
+=============================  ==========================  ==========================
+Item                           IHP SG13G2                  ASAP7
+=============================  ==========================  ==========================
+Layout                         IHP run 6                   ASAP7 run 3
+RTL                            frozen at commit d602010    frozen at commit d602010
+Sign-off                       SIGNOFF PASS                SIGNOFF PASS
+Core clock ``clk``             180 MHz (5.5556 ns)         1.125 GHz (888.9 ps)
+Register port clock            50 MHz                      50 MHz
+Scan shift clock               25 MHz                      100 MHz
+Setup, worst corner            +0.064 ns (slow)            +45.7 ps (SS)
+Hold, worst corner             +0.032 ns (fast)            +4.1 ps (FF)
+Logic cells                    47,847                      46,382
+Utilization                    57.7%                       57.2%
+=============================  ==========================  ==========================
+
+The runs are recorded in ``runs/final_clock.rst``, and ``runs/signoff.csv``
+holds the figures of both sign-off runs. The cell counts come from synthesis
+of the frozen RTL, and the utilization from ``checks/floorplan.py --final``
+on both layouts.
 
 Views
 -----
 
-``make views`` writes the hand-off views of both kits to ``build/views/KIT``
-from the final database. Each Liberty file was written in an openroad
-session with that corner alone, from an SDC without the ports' driving
-cells, so the clock port's driver is not counted into the arcs.
+``make views-ihp`` and ``make views-asap7`` write the views of each kit to
+``build/views/KIT`` from the final database of IHP run 6 and ASAP7 run 3,
+and check them against that database (``checks/views.py``). The abstract,
+the timing models and the hand-off SDC are committed under ``views/KIT``.
+The layout, the netlists and the parasitics are build outputs only.
 
-=========================  =====================================================
-File                       Contents
-=========================  =====================================================
-``landfall_mpl.gds``       layout, streamed by the flow
-``landfall_mpl.lef``       abstract with pins and obstructions on the used layers
-``landfall_mpl_*.lib``     timing model at each corner (IHP ``slow_1p08V_125C``,
-                           ``typ_1p20V_25C``, ``fast_1p32V_m40C``; ASAP7 ``SS``,
-                           ``TT``, ``FF``)
-``landfall_mpl.v``         final netlist with scan
-``landfall_mpl.spef``      parasitics extracted by the flow
-``landfall_*.sdc``         the block's constraints by mode, for reference
-=========================  =====================================================
+=============================  ===================  ==================================================
+File                           Where                Contents
+=============================  ===================  ==================================================
+``landfall_mpl.lef``           ``views/KIT``        abstract with pins, supply straps and obstructions
+``landfall_mpl_CORNER.lib``    ``views/KIT``        timing model of one corner, supplies as pg_pins
+``landfall_mpl_func.sdc``      ``views/KIT``        hand-off constraints of the functional mode
+``landfall_mpl_shift.sdc``     ``views/KIT``        hand-off constraints of scan shift
+``landfall_mpl.gds``           ``build/views/KIT``  layout
+``landfall_mpl.v``             ``build/views/KIT``  final netlist for simulation and timing, without
+                                                    physical cells
+``landfall_mpl_lvs.v``         ``build/views/KIT``  netlist with supply pins and the physical cells
+                                                    (fill, taps, antenna diodes), for the chip's LVS
+``landfall_mpl_CORNER.spef``   ``build/views/KIT``  parasitics of one corner
+=============================  ===================  ==================================================
 
-Supplies
---------
+=====  ===================  ===================  ===============================================
+Kit    Corner               Supply, temperature  Parasitics
+=====  ===================  ===================  ===============================================
+IHP    ``slow_1p08V_125C``  1.08 V, 125 C        nominal extraction rules, capacitance x 1.12
+IHP    ``typ_1p20V_25C``    1.20 V, 25 C         nominal extraction rules
+IHP    ``fast_1p32V_m40C``  1.32 V, -40 C        nominal extraction rules, capacitance x 0.88
+ASAP7  ``SS``               0.63 V, 100 C        the kit's one set of rules
+ASAP7  ``TT``               0.70 V, 25 C         the kit's one set of rules
+ASAP7  ``FF``               0.77 V, 0 C          the kit's one set of rules
+=====  ===================  ===================  ===============================================
 
-On IHP the supply pins are on TopMetal1, and TopMetal2 is left free for the
-chip's grid. On ASAP7 they are on M9. The block's static drop is held to 2%
-of each rail from its own pins. The chip's drop down to those pins comes on
-top, so the chip's budget for the block's supply must leave room for the
-block's share.
+IHP's reference extraction rules are nominal. The factors 1.12 and 0.88 are
+the spread of the kit's minimum and maximum rule sets about them, and sign-off
+used the same factors.
 
-Clocks and resets
------------------
+Each Liberty file was written in an OpenROAD session of its own corner, with
+that corner's extracted parasitics and the functional SDC (``scan_en`` and
+``test_mode`` at 0). The ports' driving cells were left out, so that the
+clock port's driver is not counted into every arc. The model carries no
+derate and no clock uncertainty, and the chip applies its own. The
+hand-off SDC of each mode is the block's own SDC with every value resolved
+on the final layout. It is meant for the netlist with its SPEF, as described
+under Port budgets.
 
-``clk`` must run at 180 MHz (IHP) or 1.125 GHz (ASAP7) and ``cfg_clk`` at
-50 MHz, with no phase relation in functional mode. In scan shift both clock
-pins are driven from one tester source, at 25 MHz (IHP) or 100 MHz (ASAP7).
-``rst_n`` and ``cfg_rst_n`` may be asserted asynchronously and must be held
-for 8 cycles of their own clock. At power-up both must be applied with both
-clocks running, because the core side of the register port has no reset of
-its own and settles only once ``cfg_rst_n`` has cleared the request. After
-that either can be reset alone, and the register port and the core recover
-as :doc:`interface` describes.
+Outline and pins
+----------------
 
-Port timing
------------
+Coordinates are in um from the macro's south-west corner. The x of a pin is
+the centre of its shape, and every bus has bit 0 at its west end. The tables
+below come from the abstracts of IHP run 6 and ASAP7 run 3.
 
-The block's budgets count from the mean clock arrival at its registers, so
-the chip sees them against its own clock arrival at the macro pin plus the
-block's insertion delay, which the Liberty views carry.
+IHP SG13G2:
 
-=====================  ================  ======================================
-Ports                  Clock             Budget inside the block
-=====================  ================  ======================================
-``cfg_*``              ``cfg_clk``       50% of 20 ns, in and out
-``adc_*``              ``clk``           60% of the period after a 40% input delay
-``out_*``              ``clk``           60% of the period before a 40% output delay
-``agc_ctrl``           ``clk``           45% of the period before a 55% output
-                                         delay, driving 30 fF (IHP) or 10 fF (ASAP7)
-``scan_*``             ``clk``           60% of the period, in and out
-=====================  ================  ======================================
+.. Generated by python3 doc/pin_tables.py ihp outline pins. Edit the views, not these tables.
 
-Inputs are specified as driven by ``sg13g2_buf_2`` or ``BUFx2_ASAP7_75t_R``
-and outputs loaded with 10 fF (IHP) or 3 fF (ASAP7), except ``agc_ctrl``.
-``adc_valid`` may rise at most once in 8 core cycles.
+=================  ==============================================================
+Item               Value
+=================  ==============================================================
+Macro              ``landfall_mpl``, class BLOCK, origin at the south-west corner
+Size               1774.08 x 1118.88 um (1.586:1)
+Area               1,984,982.6 um2
+Signal pins        123 on the south edge, Metal4, 0.2 um wide and 0.96 um deep
+Supply pins        VDD, VSS on TopMetal1
+Obstructed layers  Metal1 to Metal5, TopMetal1
+Obstruction        x 7.68 to 1766.4 um, y 0 to 1118.88 um
+=================  ==============================================================
 
-Test
+===================  ===  ======  =====  ========  ==========  ==============
+Pin                  Dir  Layer   Width  x, bit 0  x, top bit  Pitch
+===================  ===  ======  =====  ========  ==========  ==============
+``cfg_clk``          in   Metal4  0.2    53.28
+``cfg_rst_n``        in   Metal4  0.2    64.32
+``cfg_req``          in   Metal4  0.2    74.88
+``cfg_ack``          out  Metal4  0.2    85.92
+``cfg_we``           in   Metal4  0.2    96.96
+``cfg_addr[7:0]``    in   Metal4  0.2    107.52    183.84      10.56 to 11.04
+``cfg_wdata[15:0]``  in   Metal4  0.2    194.88    358.08      10.56 to 11.04
+``cfg_rdata[15:0]``  out  Metal4  0.2    369.12    532.32      10.56 to 11.04
+``adc_i[9:0]``       in   Metal4  0.2    638.88    734.4       10.56 to 11.04
+``adc_q[9:0]``       in   Metal4  0.2    744.96    840.96      10.56 to 11.04
+``adc_valid``        in   Metal4  0.2    851.52
+``clk``              in   Metal4  0.2    887.04
+``rst_n``            in   Metal4  0.2    904.8
+``out_data[31:0]``   out  Metal4  0.2    975.84    1388.16     12.96 to 13.44
+``out_valid``        out  Metal4  0.2    1401.6
+``agc_ctrl[3:0]``    out  Metal4  0.2    1437.12   1490.4      17.76
+``test_mode``        in   Metal4  0.2    1543.68
+``scan_en``          in   Metal4  0.2    1554.72
+``scan_in[7:0]``     in   Metal4  0.2    1566.24   1646.88     11.52
+``scan_out[7:0]``    out  Metal4  0.2    1658.4    1738.56     11.04 to 11.52
+===================  ===  ======  =====  ========  ==========  ==============
+
+.. End of generated table
+
+ASAP7:
+
+.. Generated by python3 doc/pin_tables.py asap7 outline pins. Edit the views, not these tables.
+
+=================  ==============================================================
+Item               Value
+=================  ==============================================================
+Macro              ``landfall_mpl``, class BLOCK, origin at the south-west corner
+Size               155.196 x 98.01 um (1.583:1)
+Area               15,210.8 um2
+Signal pins        123 on the south edge, M5, 0.024 um wide and 0.096 um deep
+Supply pins        VDD, VSS on M9
+Obstructed layers  LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9
+Obstruction        x 1.08 to 154.38 um, y 0 to 98.01 um
+=================  ==============================================================
+
+===================  ===  =====  =====  ========  ==========  ==============
+Pin                  Dir  Layer  Width  x, bit 0  x, top bit  Pitch
+===================  ===  =====  =====  ========  ==========  ==============
+``cfg_clk``          in   M5     0.024  4.668
+``cfg_rst_n``        in   M5     0.024  5.628
+``cfg_req``          in   M5     0.024  6.54
+``cfg_ack``          out  M5     0.024  7.5
+``cfg_we``           in   M5     0.024  8.46
+``cfg_addr[7:0]``    in   M5     0.024  9.42      16.092      0.912 to 0.96
+``cfg_wdata[15:0]``  in   M5     0.024  17.052    31.308      0.912 to 0.96
+``cfg_rdata[15:0]``  out  M5     0.024  32.268    46.572      0.912 to 0.96
+``adc_i[9:0]``       in   M5     0.024  55.884    64.236      0.912 to 0.96
+``adc_q[9:0]``       in   M5     0.024  65.196    73.548      0.912 to 0.96
+``adc_valid``        in   M5     0.024  74.508
+``clk``              in   M5     0.024  77.58
+``rst_n``            in   M5     0.024  79.164
+``out_data[31:0]``   out  M5     0.024  85.356    121.452     1.152 to 1.2
+``out_valid``        out  M5     0.024  122.604
+``agc_ctrl[3:0]``    out  M5     0.024  125.724   130.38      1.536 to 1.584
+``test_mode``        in   M5     0.024  135.036
+``scan_en``          in   M5     0.024  136.044
+``scan_in[7:0]``     in   M5     0.024  137.052   144.06      0.96 to 1.008
+``scan_out[7:0]``    out  M5     0.024  145.068   152.076     0.96 to 1.008
+===================  ===  =====  =====  ========  ==========  ==============
+
+.. End of generated table
+
+The pins sit on a vertical layer at the south edge, so the chip's wires
+reach them from the south. The abstract obstructs every layer that the block
+uses, over the area given in the outline table.
+
+=====  ==================================  ========================================
+Kit    Layers the block uses               Chip routing over the block
+=====  ==================================  ========================================
+IHP    Metal1 to Metal5, TopMetal1         TopMetal2 only
+ASAP7  M1 to M9                            none, M9 is the top of the routing stack
+=====  ==================================  ========================================
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, VDD and VSS, whose pins are the vertical
+straps of the top layer of its grid (TopMetal1 on IHP, M9 on ASAP7). The
+straps of the two nets alternate, so a VDD strap lies half a pitch from its
+neighbouring VSS straps.
+
+IHP SG13G2:
+
+.. Generated by python3 doc/pin_tables.py ihp supplies. Edit the views, not these tables.
+
+===  ======  =========  ======  =====  =====  ================  ======================================
+Net  Use     Layer      Straps  Width  Pitch  Centres, x        y extent (straps)
+===  ======  =========  ======  =====  =====  ================  ======================================
+VDD  power   TopMetal1  17      2.2    100.8  83.28 to 1696.08  7.56 to 1111.32 (11), 0 to 1118.88 (6)
+VSS  ground  TopMetal1  18      2.2    100.8  32.88 to 1746.48  0 to 1118.88 (18)
+===  ======  =========  ======  =====  =====  ================  ======================================
+
+.. End of generated table
+
+ASAP7:
+
+.. Generated by python3 doc/pin_tables.py asap7 supplies. Edit the views, not these tables.
+
+===  ======  =====  ======  =====  =====  ==============  =================
+Net  Use     Layer  Straps  Width  Pitch  Centres, x      y extent (straps)
+===  ======  =====  ======  =====  =====  ==============  =================
+VDD  power   M9     15      1.6    10     8.58 to 148.58  0 to 98.01 (15)
+VSS  ground  M9     16      1.6    10     3.58 to 153.58  0 to 98.01 (16)
+===  ======  =====  ======  =====  =====  ==============  =================
+
+.. End of generated table
+
+On IHP, some VDD straps stop short of the north and south edges (see the y
+extent), so the chip must join them from TopMetal2 above the block, not by
+abutment. On ASAP7 every strap reaches both edges, and since nothing may be
+routed over the block, the chip joins each strap there on M9.
+
+Sign-off measured the static drop at the typical corner with ideal sources
+at both ends of each top strap, at the north and south edges, which is the
+longest path from the chip to a cell (the ``[power]`` sources of
+``signoff/landfall_ihp.toml`` and ``signoff/landfall_asap7.toml``). The
+limit of 2% applies from the chip's supply to the cells, so the drops of
+the chip and the block add, and the chip's own drop to the block's straps
+must stay within the share that the block leaves.
+
+===========  ====  ===========================  =====  ===============================
+Run          Rail  Block's drop                 Limit  Left to the chip
+===========  ====  ===========================  =====  ===============================
+IHP run 6    VDD   0.36% (4.3 mV of 1.20 V)     2%     1.64% (19.7 mV)
+IHP run 6    VSS   0.34%                        2%     1.66% (19.9 mV)
+ASAP7 run 3  VDD   1.11% (7.8 mV of 0.70 V)     2%     0.89% (6.2 mV)
+ASAP7 run 3  VSS   under 2%, not recorded       2%     not known
+===========  ====  ===========================  =====  ===============================
+
+Sign-off passed both ASAP7 rails, but the run record gives the VSS figure
+only as a pass. Until it is read, the chip should plan with the VDD share on
+both rails, since the VSS straps are built like the VDD ones.
+
+These drops hold when the chip feeds every strap at least at both of its
+ends, as the sign-off sources do. On IHP that means chip straps on TopMetal2
+that cross the block near its north and south edges, with vias onto every
+TopMetal1 strap. More crossings along the straps only lower the block's
+share.
+
+Clocks and insertion delay
+--------------------------
+
+=============  ================================  ==================================
+Clock          Functional mode                   Scan shift
+=============  ================================  ==================================
+``clk``        180 MHz (IHP), 1.125 GHz (ASAP7)  25 MHz (IHP), 100 MHz (ASAP7)
+``cfg_clk``    50 MHz, asynchronous to ``clk``   same source, period and phase as
+                                                 ``clk``
+=============  ================================  ==================================
+
+The block was signed off with a setup uncertainty of 3% of each clock's
+period, a hold uncertainty of 50 ps (IHP) or 8 ps (ASAP7) and a derate of
+5% on every cell and net. The register port crosses between the clocks
+through two-flop synchronizers, so in functional mode the chip needs no
+phase relation between them.
+
+The timing models give the insertion delay from each clock pin to the
+block's registers as a minimum and a maximum clock tree path, and the
+difference between them is the spread of the block's own tree. The small
+``cfg_clk`` tree is lengthened by a buffer chain at its root to the mean
+arrival of ``clk``, because the tester drives both pins from one source in
+shift mode.
+
+IHP SG13G2:
+
+.. Generated by python3 doc/pin_tables.py ihp insertion. Edit the views, not these tables.
+
+===========  ===============  =============  =============  =============  =============
+Clock        Corner           Min rise (ns)  Min fall (ns)  Max rise (ns)  Max fall (ns)
+===========  ===============  =============  =============  =============  =============
+``clk``      slow_1p08V_125C  1.946          1.925          3.038          3.059
+``cfg_clk``  slow_1p08V_125C  2.660          2.710          2.732          2.816
+``clk``      typ_1p20V_25C    1.221          1.217          1.889          1.927
+``cfg_clk``  typ_1p20V_25C    1.654          1.710          1.703          1.779
+``clk``      fast_1p32V_m40C  0.815          0.808          1.262          1.278
+``cfg_clk``  fast_1p32V_m40C  1.112          1.132          1.147          1.179
+===========  ===============  =============  =============  =============  =============
+
+.. End of generated table
+
+ASAP7:
+
+.. Generated by python3 doc/pin_tables.py asap7 insertion. Edit the views, not these tables.
+
+===========  ======  =============  =============  =============  =============
+Clock        Corner  Min rise (ps)  Min fall (ps)  Max rise (ps)  Max fall (ps)
+===========  ======  =============  =============  =============  =============
+``clk``      SS      317.0          342.0          445.2          493.5
+``cfg_clk``  SS      363.7          413.6          399.7          452.0
+``clk``      TT      232.7          242.8          324.8          344.0
+``cfg_clk``  TT      254.6          274.8          278.7          299.8
+``clk``      FF      185.7          189.0          255.4          262.3
+``cfg_clk``  FF      192.4          199.8          209.4          217.7
+===========  ======  =============  =============  =============  =============
+
+.. End of generated table
+
+The port budgets below count from the mean clock arrival at the block's
+registers. They give the chip its full share when the chip's own port
+registers are clocked in step with the block's, which means that the chip's
+tree reaches the macro's clock pins about one mean insertion delay earlier
+than its own registers. The mean lies between the minimum and the maximum
+above. The hand-off SDC names a register at the mean arrival in every
+``-reference_pin``, and its arrival can be reported from the netlist with
+the SPEF of the corner.
+
+Port budgets
+------------
+
+The block's budgets are in ``constraints/KIT/landfall_ports.sdc`` and
+``constraints/KIT/landfall_scan.sdc``. They apply in both modes, as a share
+of the port's clock period in that mode, and count from the mean clock
+arrival at the block's registers of that clock. The chip's part of a path
+is the input or output delay, given in parentheses for the functional mode.
+Every minimum delay is 0, so the block meets hold even when the chip's path
+has no delay at all.
+
+======================================  ===========  ==========================  ===============================
+Ports                                   Clock        Chip's share (max delay)    Driver or load at sign-off
+======================================  ===========  ==========================  ===============================
+``cfg_req``, ``cfg_we``, ``cfg_addr``,  ``cfg_clk``  input, 50% (10 ns)          ``sg13g2_buf_2``,
+``cfg_wdata``                                                                    ``BUFx2_ASAP7_75t_R``
+``cfg_ack``, ``cfg_rdata``              ``cfg_clk``  output, 50% (10 ns)         10 fF (IHP), 3 fF (ASAP7)
+``adc_i``, ``adc_q``, ``adc_valid``     ``clk``      input, 40% (2.222 ns,       as the register port inputs
+                                                     355.6 ps)
+``out_data``, ``out_valid``             ``clk``      output, 40% (2.222 ns,      10 fF (IHP), 3 fF (ASAP7)
+                                                     355.6 ps)
+``agc_ctrl``                            ``clk``      output, 55% (3.056 ns,      30 fF (IHP), 10 fF (ASAP7)
+                                                     488.9 ps)
+``test_mode``, ``scan_en``,             ``clk``      input, 40%                  as the register port inputs
+``scan_in[7:1]``
+``scan_in[0]``                          ``cfg_clk``  input, 40%                  as the register port inputs
+``scan_out``                            ``clk``      output, 40%                 10 fF (IHP), 3 fF (ASAP7)
+``rst_n``, ``cfg_rst_n``                none         one core period from the    as the register port inputs
+                                                     pin, no hold check
+======================================  ===========  ==========================  ===============================
+
+The AGC lines keep 45% of the period inside the block because the AGC sits
+across the radio. ``adc_valid`` may rise at most once in 8 core cycles. The
+head of chain 0 is a ``cfg_clk`` flop, so ``scan_in[0]`` is timed against
+``cfg_clk``. In the chip's timing its own drivers and loads take the place
+of these. Both ways below take the chip's loads, but only the netlist takes
+the slew of its drivers (see Known limitations).
+
+Two ways of timing the macro at the chip are supported.
+
+**With the timing models.** The chip reads ``landfall_mpl_CORNER.lib`` for
+each corner. Every clocked input has a setup and a hold arc and every output
+a clock-to-output arc, all from the macro's ``clk`` or ``cfg_clk`` pin, with
+the block's insertion delay in them. The chip's STA then times each port
+from its own clock arrival at the macro pin and applies its own uncertainty
+and derate, because the model has none. A negative setup value means that
+data may arrive after the edge at the pin, and the hold value is how long
+after that edge it must stay. For example, on IHP at the slow corner an ADC
+bit must settle no later than 0.721 ns after the ``clk`` edge at the macro
+pin that captures it and stay until 1.597 ns after that edge. A chip
+register clocked by the edge at the macro pin itself would need up to
+1.6 ns of added delay on every ADC bit to meet hold, while one clocked in
+step with the block's registers needs none.
+
+The figures below are the worst over each group's bits and over rise and
+fall. A clock-to-output figure is the range over the group's bits and edges
+at the load of the table above, for the chip's hold and setup checks.
+``scan_en`` and ``test_mode`` have no arcs, because the models are written
+with both at 0. The reset pins have a setup arc on the rising edge only and
+no hold arc, as the block's constraints time them. The ``agc_ctrl`` figures
+need a hold margin (see Known limitations).
+
+IHP SG13G2:
+
+.. Generated by python3 doc/pin_tables.py ihp arcs. Edit the views, not these tables.
+
+=====================  ===========  ======================  ====================  ==================  ====================
+Ports                  Clock        Figure                  slow_1p08V_125C (ns)  typ_1p20V_25C (ns)  fast_1p32V_m40C (ns)
+=====================  ===========  ======================  ====================  ==================  ====================
+register port inputs   ``cfg_clk``  setup                   -1.421                -0.904              -0.632
+register port inputs   ``cfg_clk``  hold                    1.966                 1.236               0.851
+register port outputs  ``cfg_clk``  clock to output, 10 fF  3.249 to 3.466        2.023 to 2.148      1.357 to 1.429
+ADC inputs             ``clk``      setup                   -0.721                -0.480              -0.351
+ADC inputs             ``clk``      hold                    1.597                 1.009               0.686
+output stream          ``clk``      clock to output, 10 fF  3.013 to 3.524        1.873 to 2.161      1.246 to 1.435
+AGC                    ``clk``      clock to output, 30 fF  3.169 to 3.433        1.978 to 2.137      1.344 to 1.434
+``cfg_rst_n``          ``cfg_clk``  setup                   -2.158                -1.351              -0.921
+``rst_n``              ``clk``      setup                   -2.106                -1.314              -0.897
+``scan_in[0]``         ``cfg_clk``  setup                   -1.730                -1.119              -0.783
+``scan_in[0]``         ``cfg_clk``  hold                    1.946                 1.250               0.867
+``scan_in[7:1]``       ``clk``      setup                   -0.683                -0.471              -0.365
+``scan_in[7:1]``       ``clk``      hold                    1.900                 1.225               0.845
+``scan_out[7:0]``      ``clk``      clock to output, 10 fF  2.957 to 4.082        1.850 to 2.510      1.232 to 1.627
+=====================  ===========  ======================  ====================  ==================  ====================
+
+.. End of generated table
+
+ASAP7:
+
+.. Generated by python3 doc/pin_tables.py asap7 arcs. Edit the views, not these tables.
+
+=====================  ===========  ======================  ==============  ==============  ==============
+Ports                  Clock        Figure                  SS (ps)         TT (ps)         FF (ps)
+=====================  ===========  ======================  ==============  ==============  ==============
+register port inputs   ``cfg_clk``  setup                   -121.4          -86.3           -67.3
+register port inputs   ``cfg_clk``  hold                    284.9           199.7           154.6
+register port outputs  ``cfg_clk``  clock to output, 3 fF   497.6 to 543.8  345.8 to 375.8  258.5 to 281.1
+ADC inputs             ``clk``      setup                   -120.1          -98.9           -84.6
+ADC inputs             ``clk``      hold                    270.3           204.5           166.9
+output stream          ``clk``      clock to output, 3 fF   508.5 to 548.7  364.1 to 392.0  280.2 to 301.5
+AGC                    ``clk``      clock to output, 10 fF  557.8 to 604.3  399.4 to 427.8  306.4 to 325.2
+``cfg_rst_n``          ``cfg_clk``  setup                   -346.2          -239.8          -180.7
+``rst_n``              ``clk``      setup                   -362.6          -262.5          -206.9
+``scan_in[0]``         ``cfg_clk``  setup                   -258.5          -179.5          -133.6
+``scan_in[0]``         ``cfg_clk``  hold                    315.9           214.7           159.6
+``scan_in[7:1]``       ``clk``      setup                   -144.9          -119.8          -104.5
+``scan_in[7:1]``       ``clk``      hold                    235.5           175.5           146.3
+``scan_out[7:0]``      ``clk``      clock to output, 3 fF   473.0 to 615.3  339.9 to 436.3  265.2 to 335.9
+=====================  ===========  ======================  ==============  ==============  ==============
+
+.. End of generated table
+
+**With the netlist, the SPEF and the hand-off SDC.** The chip reads
+``landfall_mpl.v`` with the SPEF of each corner and times through the
+block's registers. The hand-off SDC of a mode times the block alone as
+sign-off did. Its port delays are resolved to a ``-reference_pin``, the
+clock pin of the register nearest the mean arrival at every corner, which
+the chip finds in the netlist. It also carries the block's derate and
+uncertainty, which the chip replaces with its own. When the block is timed
+inside the chip's own SDC, these constraints of the hand-off SDC must be
+carried over to the instance:
+
+- ``set_max_delay`` of one core period, ignoring clock latency, between
+  ``clk`` and ``cfg_clk`` in both directions, with the hold checks between
+  the two clocks false (functional mode only, in shift they are one related
+  pair),
+- ``set_max_delay`` of one core period from ``rst_n`` and ``cfg_rst_n``,
+  with no hold check,
+- ``set_case_analysis`` of ``test_mode`` and ``scan_en`` (0 in functional
+  mode, 1 in shift).
+
+Scan
 ----
 
-Tie ``test_mode`` and ``scan_en`` low in functional use. For scan, set
-``test_mode`` high, which bypasses both reset synchronizers, and drive
-``scan_en`` high to shift. There are 8 chains from ``scan_in[k]`` to
-``scan_out[k]``, balanced to within one flop. Chain 0 starts with the
-``cfg_clk`` flops and a lockup latch. On ASAP7 the scan flops have only an
-inverted output, so a chain inverts once for each flop, and the chain's
-polarity at ``scan_out`` follows from its length. Every clock gate is held
-open by ``scan_en``.
+Every flop of the block is a scan flop except those of the two reset
+synchronizers. They form 8 chains from ``scan_in[k]`` to ``scan_out[k]``,
+stitched by location after placement. The lengths below are from the flow's
+scan report of IHP run 6 and ASAP7 run 3, and ``checks/scan_shift.py``
+shifted a pattern through every chain of both final netlists intact.
 
-Power modes
------------
+=============  =====  =========================  ===========================
+Chains         Flops  Bit at ``scan_out``, IHP   Bit at ``scan_out``, ASAP7
+=============  =====  =========================  ===========================
+0 to 3         1,241  as shifted in              inverted
+4 to 7         1,240  as shifted in              as shifted in
+=============  =====  =========================  ===========================
 
-With both listeners armed and no ``adc_valid``, only the root clock, the
-unit clock gates and their enable registers, the arbiter state, the
-output-stream control and the synchronizers toggle. Disabling a listener in
-``CTRL`` stops its chain's clocks. The measured ratios are in the README.
+ASAP7's scan flop has only an inverted output, so every flop of a chain
+inverts, and a chain with an odd number of flops delivers the inverse of
+what was shifted in. Pattern tools read this from the netlist. On IHP no
+chain inverts.
+
+A shift runs as follows:
+
+- ``test_mode`` is held at 1. It bypasses both reset synchronizers, so
+  ``rst_n`` and ``cfg_rst_n`` reach the logic straight from their pins and
+  the tester controls them.
+- ``scan_en`` at 1 shifts and holds every clock gate open. At 0, with
+  ``test_mode`` still at 1, the next edge captures, and every gate follows
+  its own enable again.
+- ``clk`` and ``cfg_clk`` come from one tester source with the same period
+  and phase, 40 ns on IHP and 10 ns on ASAP7.
+- Chain 0 starts with the ``cfg_clk`` flops of the register port, followed
+  by a lockup latch that ``cfg_clk`` opens while low, and then ``clk``
+  flops. Every chain ends on a ``clk`` flop.
+- 1,241 shift cycles load or unload every chain.
+
+``test_mode`` and ``scan_en`` change only between shift and capture. The
+block's flow bounds their paths by one shift period, and sign-off holds
+them constant in each mode, so the tester must let them settle for one
+shift period before the next active edge.
+
+Reset
+-----
+
+Each clock domain has its own reset, active low: ``rst_n`` for the core and
+``cfg_rst_n`` for the register port. Assertion is asynchronous. The release
+passes a two-flop synchronizer of the domain's own clock, so the chip may
+drive either reset from any clock domain.
+
+=====  =====================================================================
+Step   Action
+=====  =====================================================================
+1      Run ``clk`` and ``cfg_clk``, with ``test_mode`` and ``scan_en`` at 0.
+2      Drive ``rst_n`` and ``cfg_rst_n`` low for at least 8 cycles of their
+       own clock. Both are needed at power-up, with both clocks running,
+       because the core side of the register port has no reset of its own
+       and settles only once ``cfg_rst_n`` has cleared the request and
+       ``clk`` has run for 4 cycles.
+3      Release both, in either order. Each synchronizer releases two edges
+       of its clock after its pin rises.
+4      Program the registers. A request may be raised in the first
+       ``cfg_clk`` cycle after the port's synchronizer releases. One made
+       while the core is still in reset waits without ``cfg_ack`` and is
+       performed once the core leaves reset.
+=====  =====================================================================
+
+The 8 cycles clear every level of clock gating with 3 cycles to spare
+(:doc:`implementation`, section Clocks and resets). After a core reset
+``CTRL`` is 0x0003, so both listeners are enabled with their increments at
+0, and nothing is committed. An increment takes effect when the high half
+(``NCO0_HI`` or ``NCO1_HI``) is written. ADC samples that arrive while the
+core is in reset are dropped.
+
+After power-up either domain can be reset alone while the other runs. What
+the register port then does with an access in flight is given in
+:doc:`interface`, section Register port.
+
+Power
+-----
+
+``checks/power.py`` measured the standard-cell power of each routed layout
+at the typical corner (``typ_1p20V_25C``, ``TT``), with extracted parasitics
+and the activity of three bench runs on the final netlist. ``workload`` is
+the sustained load, ``idle`` runs the clock with both listeners armed and
+no ADC valid, and ``one_listener`` runs frames with BLE alone enabled
+(``CTRL`` = 0x0001). ``checks/gating.py`` counted the flops behind clock
+gates in the final netlists.
+
+================================  ===================  ===================  ============
+Figure                            IHP run 6            ASAP7 run 3          Limit
+================================  ===================  ===================  ============
+Full load (``workload``)          24.3 mW              6.998 mW
+Idle                              2.551 mW (10.5%)     0.749 mW (10.7%)     15%
+One listener                      13.34 mW (54.9%)     3.668 mW (52.4%)     60%
+Flops behind clock gates          99.2%                99.2%                92%
+Sign-off's power check, workload  24.19 mW             6.97 mW
+================================  ===================  ===================  ============
+
+The shares are of the full load. The activity comes from simulation
+without cell delays, so glitch power is not counted. Disabling a listener
+in ``CTRL`` stops its chain's clocks, which is where the one-listener
+saving comes from.
+
+Known limitations
+-----------------
+
+The items below were not checked by sign-off or by the project's scripts,
+or are open in the design. Each comes with what the chip can do until it is
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - What is open
+     - What the chip can do
+   * - ASAP7 DRC
+     - The deck ran on 36 of the die's 160 windows. 17,454 markers in 15
+       rules that stock blocks break too were not judged (ASAP7 run 3).
+     - Run the deck on the whole chip layout, and judge the markers inside
+       the block against those of the stock blocks.
+   * - Density
+     - IHP sign-off's DRC did not check density (note of the IHP run 6
+       sign-off). The ASAP7 sign-off notes do not mention it.
+     - Run the chip's metal fill and density checks over the block's area.
+   * - ASAP7 LVS and antennas
+     - The kit has no LVS deck. Sign-off traced the GDS metal and vias to
+       the cells' pins and extracted no device. The kit has no antenna
+       rules, so antennas were not checked.
+     - Use ``landfall_mpl_lvs.v`` as the block's reference in the chip's
+       own connectivity check.
+   * - Port timing in the model
+     - The model lumps each output net's wire into its driver's load. On
+       IHP the ``agc_ctrl`` clock-to-output reads about 0.13 ns later at the
+       slow corner than the flat timing (views of IHP run 6, with 115 fF of
+       wire inside the block), which is safe for setup but optimistic for
+       hold. The views check accepts up to 3% of the core period, at the
+       slow corner only. The setup and hold values are single figures,
+       without dependence on the slew at the pin.
+     - Keep 3% of the core period (0.167 ns on IHP, 26.7 ps on ASAP7) of
+       extra hold margin on the block's outputs, keep the input slew near
+       that of the drivers above, or time the ports on the netlist with
+       the SPEF.
+   * - ASAP7 shift timing
+     - A clock gate held open by ``scan_en`` at 1 passes no rising edge in
+       OpenSTA with the kit's stock Liberty, so the chip's own shift-mode
+       STA of the netlist leaves the gated registers untimed.
+     - Time shift mode at the ports with the timing models, or leave
+       ``scan_en`` free in a flat STA, as the block's flow does, and check
+       that no register is left unclocked.
+   * - Capture
+     - Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a mode of
+       its own in sign-off, which times the functional mode and shift.
+     - Capture at the shift clock, or time capture on the netlist with the
+       functional constraints and ``test_mode`` at 1.
+   * - ``hold_ble`` while BLE is disabled
+     - If BLE is disabled while ``hold_ble`` is high, the RTL keeps it high
+       until the BLE chain takes its first sample after being enabled
+       again, where the model drops it at the disable. The AGC then stays
+       held. The RTL is frozen.
+     - Ignore ``agc_ctrl[2]`` while BLE is disabled, with an AND gate and a
+       chip register bit that firmware writes together with
+       ``CTRL.ble_en``. Without that gate, firmware reads ``STATUS`` after
+       disabling BLE, and if bit 4 is set, enables BLE again with the ADC
+       stream running, reads ``STATUS`` until bit 4 is 0 and disables BLE.
+       The preamble detector needs 32 new samples (8 us) after the restart
+       before it can raise the hold again. A core reset also clears the
+       hold, but it enables BLE again.
+   * - Mutant survivors
+     - Three mutants survive the bench on both kits and a fourth on ASAP7.
+       Two change no output, one forces a bit of a frame limit that is
+       always even, and one lets ``hold_ble`` fall one cycle earlier after
+       BLE is enabled again while the hold is high, a cycle that the
+       specification does not fix (sign-off of IHP run 6 and ASAP7 run 3).
+       This was judged by reading the RTL and by a simulation with an added
+       probe, not by a proof.
+     - Nothing. Chip tests should not depend on the exact cycle in which
+       ``hold_ble`` falls after BLE is enabled again.
+   * - ASAP7 hold margin
+     - Hold is met by +4.1 ps at FF (ASAP7 run 3 sign-off, with 8 ps of
+       hold uncertainty), after the flow inserted 7,422 hold buffers,
+       mostly on scan hops.
+     - Time the block on the netlist at FF if the chip's hold uncertainty
+       or derate for the block is larger than the block's own (8 ps, 5%).
+   * - IHP clock tree spread
+     - The tree spreads the register arrivals over 1.04 ns (IHP run 6
+       sign-off). Port skew is met (0.143 ns) by moving the port registers'
+       gates, not by a better balanced tree.
+     - Nothing beyond the arcs of the model. Balance the chip's tree to the
+       block's mean arrival, not to the minimum or maximum insertion.
+
+The sign-off runs of IHP run 6 and ASAP7 run 3 came before the views were
+listed in the sign-off configurations, so sign-off has not yet compared the
+committed views with a fresh build. After a change of the views, ``python3
+doc/pin_tables.py KIT --check`` shows whether the tables of these notes
+still hold.

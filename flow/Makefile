@@ -81,26 +81,6 @@ $(call flow_results,$(1))/$(flow_product_$(2)): $(call flow_work,$(1))/stamps/$(
 	test -f $$@
 endef
 
-# Closure on the routed ASAP7 database
-# flow/scripts/eco_asap7.tcl runs on a copy of the routed database in a
-# folder of its own, and the final stage follows there. Its one trial was
-# stopped in detailed routing (runs/final_clock.rst), so sign-off does not
-# read its layout.
-FLOW_ECO_ASAP7 := $(abspath $(FLOW_BUILD))/asap7_eco
-flow_eco_results := $(FLOW_ECO_ASAP7)/results/asap7/landfall_asap7/base
-.PHONY: flow-asap7-eco
-flow-asap7-eco: $(flow_eco_results)/6_final.gds
-$(flow_eco_results)/6_final.gds: $(call flow_results,asap7)/6_final.gds $(FLOW_ROOT)/flow/scripts/eco_asap7.tcl
-	rm -rf $(FLOW_ECO_ASAP7)
-	mkdir -p $(flow_eco_results)
-	cp $(addprefix $(call flow_results,asap7)/,5_route.odb 5_route.sdc 1_2_yosys.v 1_synth.sdc clock_period.txt) \
-	  $(flow_eco_results)/
-	cd $(FLOW_ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/asap7/config.mk \
-	  WORK_HOME=$(FLOW_ECO_ASAP7) $(FLOW_ARGS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_asap7.tcl
-	cd $(FLOW_ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/asap7/config.mk \
-	  WORK_HOME=$(FLOW_ECO_ASAP7) $(FLOW_ARGS) do-finish do-gds
-	test -f $@
-
 $(foreach kit,$(FLOW_KITS),$(eval $(call flow_stamps,$(kit))))
 $(foreach kit,$(FLOW_KITS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(kit),$(stage)))))
 

@@ -338,6 +338,15 @@ runs. ``ihp/setup_worst.txt``, ``ihp/hold_worst.txt`` and the ASAP7 pair
 are the worst paths of the same sign-off runs, and ``*/signoff_summary.txt``
 their check lines.
 
+``ihp/units.png`` and ``asap7/units.png`` show the placed cells of the same
+runs coloured by unit, against the floorplan's bands. ``runs/units.py``
+makes them from each kit's final database:
+
+.. code-block:: text
+
+   python3 runs/units.py ihp build/ihp/results/ihp-sg13g2/landfall_ihp/base/6_final.odb runs/ihp/units.png
+   python3 runs/units.py asap7 build/asap7/results/asap7/landfall_asap7/base/6_final.odb runs/asap7/units.png
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level, written by ``signoff run ... --record``: IHP run 6 and ASAP7
 run 3.

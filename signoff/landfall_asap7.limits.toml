@@ -99,3 +99,9 @@ max = 8
 [[goal]]
 figure = "bench_output_interval_cycles"
 max = 32
+
+# Outline at RTL freeze: 58% utilization of the final layout on a 1.6:1
+# core, long side south (15,210.8 um2 of die as built from the frozen RTL)
+[[goal]]
+figure = "die_area_um2"
+max = 15250

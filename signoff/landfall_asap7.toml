@@ -6,6 +6,21 @@ synth = "build/asap7/results/asap7/landfall_asap7/base/1_2_yosys.v"
 odb = "build/asap7/results/asap7/landfall_asap7/base/6_final.odb"
 gds = "build/asap7/results/asap7/landfall_asap7/base/6_final.gds"
 
+# Hand-off views
+# make views-asap7 writes them from the final database. The committed copies
+# must equal a fresh build.
+[[rebuilt]]
+committed = "views/asap7/landfall_mpl.lef"
+built = "build/views/asap7/landfall_mpl.lef"
+
+[[rebuilt]]
+committed = "views/asap7/landfall_mpl_*.lib"
+built = "build/views/asap7/landfall_mpl_*.lib"
+
+[[rebuilt]]
+committed = "views/asap7/landfall_mpl_*.sdc"
+built = "build/views/asap7/landfall_mpl_*.sdc"
+
 # Modes
 [[mode]]
 name = "func"

@@ -6,6 +6,21 @@ synth = "build/ihp/results/ihp-sg13g2/landfall_ihp/base/1_2_yosys.v"
 odb = "build/ihp/results/ihp-sg13g2/landfall_ihp/base/6_final.odb"
 gds = "build/ihp/results/ihp-sg13g2/landfall_ihp/base/6_final.gds"
 
+# Hand-off views
+# make views-ihp writes them from the final database. The committed copies
+# must equal a fresh build.
+[[rebuilt]]
+committed = "views/ihp/landfall_mpl.lef"
+built = "build/views/ihp/landfall_mpl.lef"
+
+[[rebuilt]]
+committed = "views/ihp/landfall_mpl_*.lib"
+built = "build/views/ihp/landfall_mpl_*.lib"
+
+[[rebuilt]]
+committed = "views/ihp/landfall_mpl_*.sdc"
+built = "build/views/ihp/landfall_mpl_*.sdc"
+
 # Modes
 [[mode]]
 name = "func"
