@@ -72,8 +72,14 @@ slvt-final: flow-asap7-final
 checks-selftest: flow-ihp-gp flow-asap7-gp
 	bash checks/selftest.sh ihp $(call flow_results,ihp)/3_3_place_gp.odb $(call flow_results,asap7)/3_3_place_gp.odb
 
+# The integration notes' tables against the committed views
+.PHONY: doc-tables
+doc-tables:
+	$(PYTHON) doc/pin_tables.py ihp --check
+	$(PYTHON) doc/pin_tables.py asap7 --check
+
 # CI: both kits to global placement side by side, then the checks
-ci: model-test
+ci: model-test doc-tables
 	$(MAKE) --no-print-directory -j 2 flow-ihp-gp flow-asap7-gp
 	$(MAKE) --no-print-directory early-ihp early-asap7 floorplan-ihp floorplan-asap7 four-state slvt checks-selftest
 	$(MAKE) --no-print-directory bench-ihp

@@ -89,5 +89,9 @@ if break_copy slvt "$placed_asap7" "$no_placed_asap7" tests/cases/slvt_all.tcl "
   expect "slvt share" "FAIL slvt share" python3 checks/slvt.py "$work/slvt.odb"
 fi
 
+# Integration notes with one figure of the outline table changed
+sed 's/^Size               1774.08 x 1118.88 um/Size               1774.08 x 1118.00 um/' doc/integration.rst >"$work/integration.rst"
+expect "doc tables" "FAIL python3 doc/pin_tables.py ihp outline" python3 doc/pin_tables.py ihp --check --document "$work/integration.rst"
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -240,18 +240,17 @@ limit of 2% applies from the chip's supply to the cells, so the drops of
 the chip and the block add, and the chip's own drop to the block's straps
 must stay within the share that the block leaves.
 
-===========  ====  ===========================  =====  ===============================
-Run          Rail  Block's drop                 Limit  Left to the chip
-===========  ====  ===========================  =====  ===============================
-IHP run 6    VDD   0.36% (4.3 mV of 1.20 V)     2%     1.64% (19.7 mV)
-IHP run 6    VSS   0.34%                        2%     1.66% (19.9 mV)
-ASAP7 run 3  VDD   1.11% (7.8 mV of 0.70 V)     2%     0.89% (6.2 mV)
-ASAP7 run 3  VSS   under 2%, not recorded       2%     not known
-===========  ====  ===========================  =====  ===============================
+=====================  ====  ==========================  =====  ================
+Run                    Rail  Block's drop                Limit  Left to the chip
+=====================  ====  ==========================  =====  ================
+IHP run 6, release     VDD   0.36% (4.34 mV of 1.20 V)   2%     1.64% (19.7 mV)
+IHP run 6, release     VSS   0.34% (4.03 mV)             2%     1.66% (19.9 mV)
+ASAP7 run 3, release   VDD   1.11% (7.77 mV of 0.70 V)   2%     0.89% (6.2 mV)
+ASAP7 run 3, release   VSS   1.00% (7.02 mV)             2%     1.00% (7.0 mV)
+=====================  ====  ==========================  =====  ================
 
-Sign-off passed both ASAP7 rails, but the run record gives the VSS figure
-only as a pass. Until it is read, the chip should plan with the VDD share on
-both rails, since the VSS straps are built like the VDD ones.
+The figures are from the release 1.0 sign-off runs of both layouts
+(``runs/release_1_0.rst``).
 
 These drops hold when the chip feeds every strap at least at both of its
 ends, as the sign-off sources do. On IHP that means chip straps on TopMetal2
@@ -321,10 +320,19 @@ The port budgets below count from the mean clock arrival at the block's
 registers. They give the chip its full share when the chip's own port
 registers are clocked in step with the block's, which means that the chip's
 tree reaches the macro's clock pins about one mean insertion delay earlier
-than its own registers. The mean lies between the minimum and the maximum
-above. The hand-off SDC names a register at the mean arrival in every
-``-reference_pin``, and its arrival can be reported from the netlist with
-the SPEF of the corner.
+than its own registers. The mean arrivals below are those of the release
+1.0 sign-off runs, over every register of each clock. The hand-off SDC
+names a register at the mean arrival in every ``-reference_pin``, and its
+arrival can be reported from the netlist with the SPEF of the corner.
+
+=====  ===========  ===========  ===========  ===========
+Kit    Clock        Slow         Typical      Fast
+=====  ===========  ===========  ===========  ===========
+IHP    ``clk``      2.674 ns     1.663 ns     1.098 ns
+IHP    ``cfg_clk``  2.733 ns     1.701 ns     1.142 ns
+ASAP7  ``clk``      394.2 ps     283.8 ps     222.4 ps
+ASAP7  ``cfg_clk``  397.1 ps     275.6 ps     206.4 ps
+=====  ===========  ===========  ===========  ===========
 
 Port budgets
 ------------
@@ -590,17 +598,26 @@ fixed.
      - Use ``landfall_mpl_lvs.v`` as the block's reference in the chip's
        own connectivity check.
    * - Port timing in the model
-     - The model lumps each output net's wire into its driver's load. On
-       IHP the ``agc_ctrl`` clock-to-output reads about 0.13 ns later at the
-       slow corner than the flat timing (views of IHP run 6, with 115 fF of
-       wire inside the block), which is safe for setup but optimistic for
-       hold. The views check accepts up to 3% of the core period, at the
-       slow corner only. The setup and hold values are single figures,
-       without dependence on the slew at the pin.
+     - The model lumps each output net's wire into its driver's load and
+       leaves out the wire's resistance. The ``agc_ctrl`` nets are the
+       longest inside the block (115 fF on IHP), and their clock-to-output
+       reads later in the model than in the flat timing at the slow corner,
+       by 0.13 ns on IHP and 27.5 ps on ASAP7 (``checks/views.py`` on the
+       release 1.0 views). That is safe for setup but optimistic for hold.
+       The views check accepts 5% of the core period and compares the slow
+       corner only. The setup and hold values are single figures, without
+       dependence on the slew at the pin.
      - Keep 3% of the core period (0.167 ns on IHP, 26.7 ps on ASAP7) of
        extra hold margin on the block's outputs, keep the input slew near
        that of the drivers above, or time the ports on the netlist with
        the SPEF.
+   * - Pins under the obstruction
+     - The abstract obstructs the whole outline on each layer the block
+       uses, so the obstruction also covers the pin shapes on Metal4 (IHP)
+       and M5 (ASAP7). No chip-level route to the pins was tried.
+     - Route a trial of the chip's nets to the macro pins early. If the
+       chip's router will not reach a pin inside an obstruction, the
+       abstract must be written again with openings at the pins.
    * - ASAP7 shift timing
      - A clock gate held open by ``scan_en`` at 1 passes no rising edge in
        OpenSTA with the kit's stock Liberty, so the chip's own shift-mode
@@ -649,8 +666,7 @@ fixed.
      - Nothing beyond the arcs of the model. Balance the chip's tree to the
        block's mean arrival, not to the minimum or maximum insertion.
 
-The sign-off runs of IHP run 6 and ASAP7 run 3 came before the views were
-listed in the sign-off configurations, so sign-off has not yet compared the
-committed views with a fresh build. After a change of the views, ``python3
-doc/pin_tables.py KIT --check`` shows whether the tables of these notes
-still hold.
+The release 1.0 sign-off runs compared the committed views with a fresh
+build of them and found them equal (``runs/release_1_0.rst``). After a
+change of the views, ``make doc-tables`` shows whether the tables of these
+notes still hold.

@@ -249,8 +249,8 @@ nets whose pins had changed:
 The router's first pass walks the whole die even for 255 nets, and after
 17 minutes it stood at 60% with 2,196 markers, so the repair passes would
 have run past the session. It was stopped; nothing of it reached the
-layout that sign-off reads, and the script stays for a run with the time
-it needs.
+layout that sign-off reads. The script never completed a run and was taken
+out with release 1.0 (``release_1_0``).
 
 ASAP7 run 3
 -----------
