@@ -325,6 +325,20 @@ figure does not exist at that stage.
      - .
      - 0 judged (17,454 stock markers)
      - 8,343 um2, 57.2%
+   * - IHP run 6, release 1.0 sign-off (``release_1_0``)
+     - +0.064 ns
+     - 0
+     - +0.032 ns
+     - .
+     - 0 (main rules), SIGNOFF PASS
+     - 57.7%
+   * - ASAP7 run 3, release 1.0 sign-off
+     - +45.7 ps
+     - 0
+     - +4.1 ps (FF), +12.2 ps (SS)
+     - .
+     - 0 judged, SIGNOFF PASS
+     - 8,343 um2, 57.2%
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.
@@ -336,7 +350,8 @@ most of the core), and ``ihp/congestion.png`` and ``asap7/congestion.png``
 the share of routing tracks that global route used in each tile of the same
 runs. ``ihp/setup_worst.txt``, ``ihp/hold_worst.txt`` and the ASAP7 pair
 are the worst paths of the same sign-off runs, and ``*/signoff_summary.txt``
-their check lines.
+their check lines. ``*/release_summary.txt`` are the check lines of the
+release 1.0 runs, taken from sign-off's ``report.json``.
 
 ``ihp/units.png`` and ``asap7/units.png`` show the placed cells of the same
 runs coloured by unit, against the floorplan's bands. ``runs/units.py``
@@ -349,4 +364,5 @@ makes them from each kit's final database:
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level, written by ``signoff run ... --record``: IHP run 6 and ASAP7
-run 3.
+run 3. The release 1.0 runs were compared with it and not recorded
+(``release_1_0``).
