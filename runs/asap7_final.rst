@@ -30,15 +30,15 @@ worked on.
 Detailed route
 --------------
 
-=====  ==========
-Pass   Markers
-=====  ==========
-0      11,655
-1      1,009
-2      548
-3      7
-4 to 6 2, 2, 0
-=====  ==========
+======  ==========
+Pass    Markers
+======  ==========
+0       11,655
+1       1,009
+2       548
+3       7
+4 to 6  2, 2, 0
+======  ==========
 
 The router took 2 h 4 min, with the machine shared by the IHP runs. The
 lower utilization did not lower the markers of the first pass (11,755 at

@@ -93,14 +93,14 @@ The 52 are the 20 ADC input and 32 output registers. Arrivals by unit
 against each view's mean show that the flow's estimate at the tree was not
 the cause; it agreed with sign-off's extraction to 0.03 ns:
 
-==================  ==============  ============  ==============
-Unit                Tree, estimate  Final, SPEF   Sign-off
-==================  ==============  ============  ==============
-``u_adc_input``     +0.439          +0.467        +0.443
-``u_output_stream`` +0.365          +0.408        +0.387
-``u_arbiter``       +0.321          +0.374        +0.349
-``u_history0``      -0.262          -0.274        -0.264
-==================  ==============  ============  ==============
+===================  ==============  ============  ==============
+Unit                 Tree, estimate  Final, SPEF   Sign-off
+===================  ==============  ============  ==============
+``u_adc_input``      +0.439          +0.467        +0.443
+``u_output_stream``  +0.365          +0.408        +0.387
+``u_arbiter``        +0.321          +0.374        +0.349
+``u_history0``       -0.262          -0.274        -0.264
+===================  ==============  ============  ==============
 
 The hook had never seen them: it keyed registers by the timer's names and
 looked them up by the database's, which escape brackets, so only registers
@@ -163,16 +163,16 @@ against 4,166 s for run 5.
 ``checks/power.py`` on the routed layout: idle 10.5% (2.551 of
 24.3 mW), one listener 54.9% (13.34 mW).
 
-=========================  ===========  ===========  ===========
-Sign-off figure            Run 4        Run 5        Run 6
-=========================  ===========  ===========  ===========
-Setup, slow                -0.139 ns    +0.138 ns    +0.064 ns
-Hold, fast                 -7.8 ps      +15.6 ps     +31.6 ps
-Port skew                  0.427 ns     0.498 ns     0.143 ns
-Capacitance                300.4 fF     met          met
-Utilization                58.5%        57.7%        57.7%
-Idle / one listener        18.8%, 58.6% 10.6%, 54.9% 10.5%, 54.9%
-=========================  ===========  ===========  ===========
+=========================  ============  ============  ============
+Sign-off figure            Run 4         Run 5         Run 6
+=========================  ============  ============  ============
+Setup, slow                -0.139 ns     +0.138 ns     +0.064 ns
+Hold, fast                 -7.8 ps       +15.6 ps      +31.6 ps
+Port skew                  0.427 ns      0.498 ns      0.143 ns
+Capacitance                300.4 fF      met           met
+Utilization                58.5%         57.7%         57.7%
+Idle / one listener        18.8%, 58.6%  10.6%, 54.9%  10.5%, 54.9%
+=========================  ============  ============  ============
 
 The layout was built a third time, from commit ``6a544fa`` on a new
 machine, again on 7 threads (``make flow-ihp-final``). The tree, route and

@@ -97,14 +97,14 @@ pulled to the mean of all registers by small moves after the tree. The ADC
 input registers need a branch of their own near the root, or the tree
 balanced to a lower latency; neither was tried in this session.
 
-=========================  ===========  ===========
-Sign-off figure            Run 3        Run 4
-=========================  ===========  ===========
-Setup, slow                -0.033 ns    -0.139 ns
-Hold, fast                 met          -7.8 ps
-Port skew                  0.426 ns     0.427 ns
-Capacitance                met          300.4 fF
-Utilization                58.6%        58.5%
-Idle / one listener        18.7%, 58.4% 18.8%, 58.6%
-=========================  ===========  ===========
+=========================  ============  ============
+Sign-off figure            Run 3         Run 4
+=========================  ============  ============
+Setup, slow                -0.033 ns     -0.139 ns
+Hold, fast                 met           -7.8 ps
+Port skew                  0.426 ns      0.427 ns
+Capacitance                met           300.4 fF
+Utilization                58.6%         58.5%
+Idle / one listener        18.7%, 58.4%  18.8%, 58.6%
+=========================  ============  ============
 
