@@ -91,6 +91,24 @@ Idle / full load        2.551 / 24.3 mW, 10.5%       0.749 / 6.998 mW, 10.7%
 One listener            13.34 mW, 54.9%              3.668 mW, 52.4%
 ======================  ===========================  ===========================
 
+CI
+--
+
+``.ci/run`` passed on a clean clone of commit ``79ab307`` with an empty
+``HOME``, in 1,676 s (28 min), on a machine that was also rebuilding both
+layouts. It installs pytest and runs ``make ci``: the model's tests, the
+integration notes' tables, both kits through global placement, the early
+sign-off runs, the floorplan and four-state checks, the checks' self-test,
+and the bench, mutants and coverage of both levels.
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL landfall_asap7 (not signed off): 4 passed; not applicable: lock; ...
+   rc 0 seconds 1676
+
+The lock check has nothing to compare with in a clean clone, so it is not
+applicable there.
+
 What the release run did not check
 ----------------------------------
 

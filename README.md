@@ -89,7 +89,9 @@ outline goals, took out the ECO script that never completed a run, and
 added the unit placement pictures (`doc/implementation.rst`, Unit
 placement). The commits after `8bf4ff9` add the run records and
 documents and a CI check of the integration notes' tables. None of them
-changes what the layouts, the views or sign-off read.
+changes what the layouts, the views or sign-off read. `.ci/run` passed on a
+clean clone of `79ab307` with an empty `HOME` in 28 minutes
+(`runs/release_1_0.rst`, CI).
 
 ## RTL freeze
 
