@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. Each finding below was
 shown with a failing case. DR-12 to DR-15 come from a second reading of the
 plan, made after the RTL was written, and each was run against the design
-as it then stood. The table gives the fix that the plan now carries,
+as it then stood. DR-16 was found after release 1.0 and is fixed in release
+1.1 by an ECO on both signed-off layouts. The table gives the fix that the plan now carries,
 the test or run that covers it, and that cover's last result.
 
 .. list-table::
@@ -170,4 +171,23 @@ the test or run that covers it, and that cover's last result.
        and both resets must be applied at power-up.
      - Reset sweep in the bench's ``resets`` run (a 1 us core reset falling
        10 to 99 ns after the request, at both kits' clocks): pass.
-
+   * - DR-16
+     - BLE disabled in ``CTRL`` while ``hold_ble`` is high: the RTL of
+       release 1.0 keeps the hold high for as long as BLE stays disabled,
+       since a disabled chain takes no samples and its branch never runs
+       again. The AGC stays frozen, which also starves the 802.15.4 chain of
+       gain control. ``hold_zigbee`` does the same while 802.15.4 is
+       disabled during a lock.
+     - high
+     - A disabled chain's branch drops its hold on a clock edge of its own,
+       which the unit's wake-up asks for, and takes no new hold from samples
+       still in the chain. ``agc_ctrl`` shows the hold low from the third
+       core clock edge after the disabling write, or the second while the
+       branch still works on earlier samples. Release 1.1 carries the
+       fix as a patch to the frozen RTL, applied to both routed layouts by
+       an ECO.
+     - Bench run ``hold_ble`` of release 1.1, cases ``disable_ble``,
+       ``disable_zigbee`` and ``disable_catch_up``: pass on the patched RTL
+       at both kits' clocks, and fail on the frozen RTL (``hold_ble still
+       high at clk edge 7``). With the wake term of release 1.0's survivor
+       15 held at 1 the run fails too (``hold_ble fell at clk edge 6``).

@@ -35,6 +35,7 @@ Port                   Dir    Clock       Function
 Every output leaves a flip-flop. ``hold_ble`` is high while the BLE
 preamble detector holds (see :doc:`spec`), and ``hold_zigbee`` while the
 802.15.4 branch is locked on a preamble and has not yet found its SFD.
+Both are low while their chain is disabled in ``CTRL``.
 ``commit_ble`` and ``commit_zigbee`` are high while that chain is committed.
 
 Register port
@@ -47,6 +48,14 @@ core domain and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while
 ``cfg_ack`` is high. The controller then drops ``cfg_req``, and the block
 drops ``cfg_ack``. A new request may be raised once ``cfg_ack`` is low. An
 access takes about 4 ``cfg_clk`` cycles and 4 core cycles each way.
+
+The port takes a request at the first rising edge of ``cfg_clk`` at which
+``cfg_req`` is high and the previous access's acknowledge has cleared. The
+core performs the access at the fourth rising edge of ``clk`` after that
+edge: a written register holds its new value from that ``clk`` edge, and a
+read returns the value from just before it. A ``clk`` edge that comes
+within a flip-flop's setup or hold window of the ``cfg_clk`` edge may or
+may not count, so on silicon the access can come one ``clk`` edge later.
 
 Either domain can be reset while the other runs. The core never performs
 an access while its registers are in reset, and an access that it has
@@ -147,12 +156,27 @@ When a write meets the running design
      - Outcome
    * - ``CTRL`` enable from 1 to 0
      - The chain stops taking samples from the next cycle. If it is
-       committed, the commit drops with no check.
+       committed, the commit drops with no check. Its hold line
+       (``hold_ble`` for chain 0, ``hold_zigbee`` for chain 1) falls:
+       ``agc_ctrl`` shows it low from the third rising edge of ``clk``
+       after the core performs the write. If the branch is still working
+       on samples taken before the write, its clock is already running
+       and the hold falls one edge earlier, at the second. A branch can
+       work for up to about ``8 HISTORY_DEPTH`` cycles after the last ADC
+       sample, while it catches up on its history after a lost commit. With
+       no ADC sample in the ``8 HISTORY_DEPTH + 128`` ``clk`` cycles before
+       the write (640 at the default depth), it is always the third.
+       ``STATUS`` reads the hold low once ``agc_ctrl`` shows it low.
+       The hold then stays low while the chain is disabled, whatever
+       samples are still in the chain, and the 802.15.4 branch drops its
+       lock.
    * - ``CTRL`` enable from 0 to 1
      - The chain restarts: the phase is 0, the increment is the registers'
        value, and filter, history and branch start empty. The restart takes
        8 cycles, and the chain takes samples from the first ADC valid after
-       it.
+       it. The chain's hold line is low when the restart starts, since the
+       disable dropped it, and stays low until the branch sees a preamble
+       in the samples after the restart.
    * - ``NCOc_HI``
      - Takes effect at the chain's next sample, as the specification gives
        it.

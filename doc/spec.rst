@@ -257,6 +257,17 @@ not earlier during a gap in the ADC stream. The BLE discriminator then takes the
 0, and the 802.15.4 delay line needs 64 new samples. Sample numbers stay the
 chain's own.
 
+Disabling a chain drops its branch's hold at once. ``hold_ble`` or
+``hold_zigbee`` falls at the cycle that :doc:`interface` gives for a
+``CTRL`` write, the 802.15.4 branch leaves its lock, and a preamble or a
+lock found in a sample that was still in the chain at the disable raises
+no hold. Both hold lines therefore stay low while their chain is disabled,
+and the restart that the next enable brings starts with them low. The BLE
+window counts only samples, so the edge that drops the hold does not
+advance it. Release 1.0 differs here: its RTL keeps a hold line high while
+the chain is disabled and drops it only at the restart that the next enable
+brings (see :doc:`integration`, Known limitations).
+
 Arbiter
 -------
 

@@ -43,8 +43,24 @@ ZB_SFD_FRAMES = [
 # Empty ADC slots that outlast the pipeline from the ADC pins to the arbiter and the stream
 DRAIN_SLOTS = 48
 
+# How the bench makes a timed write. A plain one follows empty slots. The others are CTRL writes that disable a
+# chain right behind the sample of the slot before: once that sample has raised the chain's hold line (ON_RISE),
+# while the sample is still in the chain (IN_FLIGHT), or while the branch works on it (IN_STREAM).
+PLAIN = 0
+ON_RISE = 1
+IN_FLIGHT = 2
+IN_STREAM = 3
+
 # BLE hit this many samples after the 802.15.4 SFD: the held hit is HISTORY_DEPTH - 2 old at the PHR failure
 HISTORY_DEPTH = 64
+
+# Empty ADC slots ahead of a disable that must find both branches idle: no sample in the last
+# 8 HISTORY_DEPTH + 128 cycles, at 8 cycles a slot
+IDLE_SLOTS = (8 * HISTORY_DEPTH + 128) // 8
+
+# An in-stream disable comes this many ADC samples after the one that raised the hold, so the hold is high on the
+# pins by then and the sample of the slot before it completes a decimated sample
+IN_STREAM_LAG = 17
 HELD_AGE_LIMIT_LAG = CHECK_OFFSET[ZIGBEE] - (HISTORY_DEPTH - 2)
 ZB_PREAMBLE_SAMPLES = 8 * 256
 
@@ -86,6 +102,15 @@ def ble_payload(count, seed):
     return bytes((seed * 53 + 29 * k + 7) & 0xFF for k in range(count))
 
 
+class Write(tuple):
+    """(address, data) of a write that the bench makes in a mode of its own."""
+
+    def __new__(cls, address, data, mode):
+        write = super().__new__(cls, (address, data))
+        write.mode = mode
+        return write
+
+
 class Builder:
     """One case: a scene of frames, the register writes and the ADC slots."""
 
@@ -112,15 +137,19 @@ class Builder:
         skip = 256 * lost_symbols
         return self.scene.add(baseband[skip:], start + skip, ZB_IF, amplitude, offset)
 
-    def write(self, at, address, data):
-        """A register write ahead of ADC sample at, once the samples before it have left the pipeline."""
-        self.timed.append([at, address, data])
-        self.drain(at)
+    def write(self, at, address, data, mode=PLAIN):
+        """A register write ahead of ADC sample at. A plain write waits until the samples before it have left the
+        pipeline."""
+        if mode == PLAIN:
+            self.timed.append([at, address, data])
+            self.drain(at)
+        else:
+            self.timed.append([at, address, data, mode])
         return self.timed[-1]
 
-    def drain(self, at):
-        if self.gaps.count(at) < DRAIN_SLOTS:
-            self.gaps += [at] * (DRAIN_SLOTS - self.gaps.count(at))
+    def drain(self, at, slots=DRAIN_SLOTS):
+        if self.gaps.count(at) < slots:
+            self.gaps += [at] * (slots - self.gaps.count(at))
 
     def samples(self):
         """ADC samples without gaps, drawn once."""
@@ -142,8 +171,9 @@ class Builder:
     def case(self):
         slots = self.adc()
         writes = {0: list(self.writes)}
-        for at, address, data in sorted(self.timed, key=lambda write: write[0]):
-            writes.setdefault(self.slot_of[at], []).append((address, data))
+        for at, address, data, *mode in sorted(self.timed, key=lambda write: write[0]):
+            write = Write(address, data, mode[0]) if mode else (address, data)
+            writes.setdefault(self.slot_of[at], []).append(write)
         return slots, writes
 
 
@@ -574,6 +604,129 @@ def hold_aa():
     return builder.case()
 
 
+# disables with a hold line high
+
+HOLD_NAMES = {BLE: "hold_ble", ZIGBEE: "hold_zigbee"}
+DISABLE = {BLE: 0x0002, ZIGBEE: 0x0001}
+ENABLE = 0x0003
+
+
+def hold_rise(builder, chain, after):
+    """ADC sample in whose slot a chain's hold line first rises from ADC sample after on, with the writes made so
+    far."""
+    slots, writes = builder.case()
+    result = Listener().run(slots, writes)
+    first = builder.slot_of[after]
+    slot = min(event[0] for event in result.events
+               if event[2] == HOLD_NAMES[chain] and event[3] == 1 and event[0] >= first)
+    return next(n for n, at in builder.slot_of.items() if at == slot)
+
+
+def idle_disable(builder, at, chain):
+    """A plain disable after IDLE_SLOTS empty slots, so that the bench holds the hold line's fall to one edge."""
+    builder.write(at, reg.CTRL, DISABLE[chain])
+    builder.drain(at, IDLE_SLOTS)
+
+
+def disable_scenes(builder, chain, scenes, step_at, enable_after):
+    """Disable a chain in the frames of scenes, a list of (start, mode) in time order. A plain scene disables and
+    enables the chain in one step, step_at ADC samples after its hold line rises, with both branches idle. The
+    others disable it behind the sample that raises the hold, or IN_STREAM_LAG samples later in the running
+    stream, and enable it again enable_after ADC samples after the rise."""
+    for start, mode in scenes:
+        rise = hold_rise(builder, chain, start)
+        if mode == PLAIN:
+            idle_disable(builder, rise + step_at, chain)
+            builder.write(rise + step_at, reg.CTRL, ENABLE)
+        else:
+            lag = IN_STREAM_LAG if mode == IN_STREAM else 1
+            builder.write(rise + lag, reg.CTRL, DISABLE[chain], mode)
+            builder.write(rise + enable_after, reg.CTRL, ENABLE)
+
+
+def disable_ble():
+    """The BLE listener disabled with hold_ble high in the access address: first while the 802.15.4 branch is
+    locked on a frame that then commits, then as disable_scenes lists. Each of these BLE frames ends after its
+    access address. A last frame is found."""
+    builder = Builder(9000, 131, setup(extra=[(reg.ZB_LEN, 0x7F00)]))
+    builder.zigbee(300, b"", length=0)
+    scenes = [(3800, PLAIN), (4600, ON_RISE), (5400, IN_FLIGHT), (6200, IN_STREAM)]
+    for start in [1400] + [start for start, _ in scenes]:
+        builder.ble(start, bits=40)
+    builder.ble(7000, payload=ble_payload(1, 73))
+
+    # in the access address, with hold_zigbee high, and enabled again after the frame
+    rise = hold_rise(builder, BLE, 1400)
+    idle_disable(builder, rise + 64, BLE)
+    builder.write(rise + 600, reg.CTRL, ENABLE)
+
+    disable_scenes(builder, BLE, scenes, 400, 600)
+    return builder.case()
+
+
+def disable_zigbee():
+    """The 802.15.4 listener disabled while locked: first with hold_ble high on a BLE frame that then commits,
+    then as disable_scenes lists. The frame disabled in one step has a preamble of 14 symbols, whose rest locks
+    the branch again after the restart, and it commits. The last scene is a preamble alone, disabled in the
+    running stream."""
+    builder = Builder(17200, 132, setup(extra=[(reg.ZB_LEN, 0x7F00)]))
+    builder.zigbee(300, b"", length=0)
+    builder.ble(1400, payload=ble_payload(1, 72))
+    scenes = [(3800, ON_RISE), (7000, IN_FLIGHT), (10200, PLAIN)]
+    for start, _ in scenes[:2]:
+        builder.zigbee(start, b"", length=0)
+    builder.zigbee(scenes[2][0], b"", symbols=frames.zb_symbols(b"", 0, preamble_symbols=14))
+    builder.zigbee(15000, b"", symbols=[0] * 8)
+
+    # with hold_ble high, and enabled again after the first 802.15.4 frame
+    rise = hold_rise(builder, BLE, 1400)
+    idle_disable(builder, rise + 64, ZIGBEE)
+    builder.write(3500, reg.CTRL, ENABLE)
+
+    disable_scenes(builder, ZIGBEE, scenes, 64, 1700)
+    disable_scenes(builder, ZIGBEE, [(15000, IN_STREAM)], 64, 800)
+    return builder.case()
+
+
+def disable_catch_up():
+    """The BLE listener disabled while its branch catches up on its history. Its hold rises under an 802.15.4 frame
+    that commits and then fails its PHR check, and the ADC stream stops at the check, so the branch still works
+    for hundreds of cycles after the last sample when the disable is performed."""
+    # the hit comes from the 802.15.4 frame alone, since a builder draws its samples once
+    alone = Builder(3600, 133, setup())
+    alone.zigbee(200, b"", length=2)
+    zigbee_hit = hit_samples(Listener().run(*alone.case()), ZIGBEE)[0]
+
+    # a BLE preamble that ends 40 samples after the hit
+    builder = Builder(3600, 133, setup())
+    builder.zigbee(200, b"", length=2)
+    builder.ble(adc_index(zigbee_hit + 40) - 16 * 9, bits=9)
+    check = adc_index(zigbee_hit + CHECK_OFFSET[ZIGBEE])
+    builder.write(check + 1, reg.CTRL, DISABLE[BLE])
+    builder.write(check + 200, reg.CTRL, ENABLE)
+    return builder.case()
+
+
+def bench_events(writes, result):
+    """Events of the model as the bench sees them. The sample of the slot before an IN_FLIGHT disable is still
+    in the chain when the core takes the write, so the hold that the model raises on it never shows, nor its fall
+    at the disable. Around both timed kinds of disable the other hold line must keep its level."""
+    hidden = []
+    for slot, entries in writes.items():
+        for write in entries:
+            mode = getattr(write, "mode", PLAIN)
+            if mode == PLAIN:
+                continue
+            chain = BLE if write[1] == DISABLE[BLE] else ZIGBEE
+            other = [event[0] for event in result.events if event[2] == HOLD_NAMES[1 - chain]]
+            assert not any(abs(at - slot) <= 16 for at in other), f"{HOLD_NAMES[1 - chain]} moves near slot {slot}"
+            if mode == IN_FLIGHT:
+                hidden += [(slot - 1, HOLD_NAMES[chain], 1), (slot, HOLD_NAMES[chain], 0)]
+    events = [event for event in result.events if (event[0], event[2], event[3]) not in hidden]
+    assert len(events) == len(result.events) - len(hidden)
+    return events
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "one_listener": one_listener,
@@ -600,6 +753,9 @@ CASE_BUILDERS = {
     "zigbee_no_sfd": zigbee_no_sfd,
     "zigbee_collision": zigbee_collision,
     "hold_aa": hold_aa,
+    "disable_ble": disable_ble,
+    "disable_zigbee": disable_zigbee,
+    "disable_catch_up": disable_catch_up,
 }
 
 EXPECTED_COMMITS = {
@@ -628,6 +784,9 @@ EXPECTED_COMMITS = {
     "zigbee_no_sfd": [2],
     "zigbee_collision": [2],
     "hold_aa": [1, 1],
+    "disable_ble": [2, 1],
+    "disable_zigbee": [1, 2],
+    "disable_catch_up": [2],
 }
 
 # model notes that a case means to raise
@@ -654,8 +813,11 @@ def write_case(directory, name, adc, writes, result):
     directory.mkdir(parents=True, exist_ok=True)
     lines = []
     for slot in sorted(writes):
-        prefix = f"{slot:06X}" if slot else ""
-        lines += [f"{prefix}{address:02X}{data:04X}" for address, data in writes[slot]]
+        for write in writes[slot]:
+            # a write's mode goes in the top digit of its slot
+            mode = getattr(write, "mode", PLAIN)
+            prefix = f"{mode:X}{slot:05X}" if slot else ""
+            lines.append(f"{prefix}{write[0]:02X}{write[1]:04X}")
     lines.append("FFFFFF")
     (directory / f"{name}.regs.hex").write_text("\n".join(lines) + "\n")
     lines = []
@@ -674,7 +836,7 @@ def write_case(directory, name, adc, writes, result):
     # Hold edges on agc_ctrl, as the level at the end of each slot
     level = {bit: 0 for bit in AGC_HOLD.values()}
     changes = {}
-    for slot, _, kind, value, _ in result.events:
+    for slot, _, kind, value, _ in bench_events(writes, result):
         if kind in AGC_HOLD:
             changes.setdefault(slot, {})[AGC_HOLD[kind]] = value
     lines = []

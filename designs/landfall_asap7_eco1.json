@@ -1,0 +1,104 @@
+{
+  "top": "landfall_mpl",
+  "files": [
+    "build/eco/src/rtl/lf_tables_pkg.sv",
+    "build/eco/src/rtl/lf_sync.sv",
+    "build/eco/src/rtl/lf_reset_sync.sv",
+    "build/eco/src/rtl/lf_isolate.sv",
+    "build/eco/src/rtl/lf_adc_input.sv",
+    "build/eco/src/rtl/lf_rotation_table.sv",
+    "build/eco/src/rtl/lf_downconverter.sv",
+    "build/eco/src/rtl/lf_channel_filter.sv",
+    "build/eco/src/rtl/lf_history.sv",
+    "build/eco/src/rtl/lf_ble_multiplier.sv",
+    "build/eco/src/rtl/lf_ble_discriminator.sv",
+    "build/eco/src/rtl/lf_ble_correlator.sv",
+    "build/eco/src/rtl/lf_ble_header.sv",
+    "build/eco/src/rtl/lf_ble_branch.sv",
+    "build/eco/src/rtl/lf_zigbee_correlator.sv",
+    "build/eco/src/rtl/lf_zigbee_accumulator.sv",
+    "build/eco/src/rtl/lf_zigbee_despreader.sv",
+    "build/eco/src/rtl/lf_zigbee_branch.sv",
+    "build/eco/src/rtl/lf_arbiter.sv",
+    "build/eco/src/rtl/lf_output_stream.sv",
+    "build/eco/src/rtl/lf_regfile.sv",
+    "build/eco/src/rtl/lf_cfg_port.sv",
+    "build/eco/src/rtl/kit/asap7/lf_clock_gate.sv",
+    "build/eco/src/rtl/landfall_mpl.sv"
+  ],
+  "inc": [
+    "build/eco/src/rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "landfall_tb",
+    "files": [
+      "build/eco/src/tb/landfall_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=idle",
+      "+test=one_listener +case=one_listener",
+      "+test=frames +case=ble_ch37,ble_ch38,ble_ch39,ble_ch10,ble_edges",
+      "+test=frames +case=zb_offsets,zigbee_edges,zigbee_sfd,zigbee_no_sfd,zigbee_collision",
+      "+test=replay +case=replay_zb,replay_ble,replay_held,replay_limit",
+      "+test=hold_ble +case=hold_aa,hold_ble,disable_ble,disable_zigbee,disable_catch_up",
+      "+test=registers",
+      "+test=resets +case=replay_ble",
+      "+test=frames +case=frame_writes,stream_writes",
+      "+test=replay +case=replay_twice,replay_twice_early,replay_late,replay_skip",
+      "+test=frames +case=stream_commit"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/listener.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/asap7/config.mk",
+    "sdc": [
+      "constraints/asap7/landfall_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Accurate Rotations Based on Coefficient Scaling",
+      "Comparative Analysis of Alternatives of Rotators in Single Path Delay Feedback FFT architecture"
+    ]
+  }
+}
