@@ -347,7 +347,7 @@ HOLD_TYPES = ("hold_rising", "hold_falling", "removal_rising", "removal_falling"
 OUTPUT_TYPES = ("rising_edge", "falling_edge")
 
 
-def check_liberty(kit, folder, flat):
+def check_liberty(kit, folder, flat, target):
     ports = netlist_ports(os.path.join(folder, "landfall_mpl.v"))
     for corner in KITS[kit]["corners"]:
         path = os.path.join(folder, f"landfall_mpl_{corner}.lib")
@@ -375,7 +375,7 @@ def check_liberty(kit, folder, flat):
                     problems.append(f"{name} has no clock-to-output arc from {clock}")
         timed_inputs = sum(1 for name in ports if name in flat["inputs"])
         timed_outputs = sum(1 for name in ports if name in flat["outputs"])
-        header = first == f"/* Written by make views-{kit} */"
+        header = first == f"/* Written by make {target} */"
         report(f"liberty {corner}", not missing and not problems and supplies == ["VDD", "VSS"] and header,
                f"{len(signal)} of {len(ports)} ports, {timed_inputs} clocked inputs and {timed_outputs} clocked outputs"
                f" with their arcs, supplies {supplies}"
@@ -419,7 +419,7 @@ def check_port_timing(kit, flat, model):
         print(f"  {label}: model {gap:+.4g} {flat['unit']}")
 
 
-def check_handoff(kit, folder, work):
+def check_handoff(kit, folder, work, target):
     corner = KITS[kit]["corners"][0]
     for mode in ("func", "shift"):
         path = os.path.join(folder, f"landfall_mpl_{mode}.sdc")
@@ -435,11 +435,11 @@ def check_handoff(kit, folder, work):
         after = output.split("HANDOFF SDC", 1)[-1]
         complaints = [line for line in after.splitlines() if re.match(r"(Warning|Error)", line)]
         report(f"handoff sdc {mode}", "HANDOFF READ" in output and not complaints and not outside
-               and first == f"# Written by make views-{kit}",
+               and first == f"# Written by make {target}",
                f"read with the views alone, {len(complaints)} warnings"
                + (f" ({complaints[0][:120]})" if complaints else "")
                + (f", refers outside the views: {outside[:2]}" if outside else "")
-               + ("" if first == f"# Written by make views-{kit}" else ", no first line naming its make target"))
+               + ("" if first == f"# Written by make {target}" else ", no first line naming its make target"))
 
 
 def main():
@@ -448,7 +448,9 @@ def main():
     parser.add_argument("views", help="folder that make views-KIT wrote")
     parser.add_argument("final", help="the final database")
     parser.add_argument("--only", default="lef,timing,handoff", help="some of lef, timing and handoff")
+    parser.add_argument("--target", help="make target named on the views' first lines (default views-KIT)")
     options = parser.parse_args()
+    target = options.target or f"views-{options.kit}"
     only = options.only.split(",")
     work = tempfile.mkdtemp(prefix="views_")
 
@@ -460,11 +462,11 @@ def main():
     def timing():
         corner = KITS[options.kit]["corners"][0]
         flat = port_timing(options.kit, options.views, corner, work)
-        check_liberty(options.kit, options.views, flat)
+        check_liberty(options.kit, options.views, flat, target)
         check_port_timing(options.kit, flat, port_timing(options.kit, options.views, corner, work, model=True))
 
     print(f"work folder {work}")
-    steps = {"lef": layout, "timing": timing, "handoff": lambda: check_handoff(options.kit, options.views, work)}
+    steps = {"lef": layout, "timing": timing, "handoff": lambda: check_handoff(options.kit, options.views, work, target)}
     unknown = sorted(set(only) - set(steps))
     if unknown:
         parser.error(f"unknown steps {unknown}")

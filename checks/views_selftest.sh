@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.." || exit 1
 kit=$1
 views=$2
 final=$3
+target=${4:-views-$kit}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
@@ -12,7 +13,7 @@ failed=0
 # expect NAME PATTERN STEP: the check fails on the copy in $work/views and prints PATTERN
 expect() {
   local output
-  if output=$(python3 checks/views.py "$kit" "$work/views" "$final" --only "$3" 2>&1); then
+  if output=$(python3 checks/views.py "$kit" "$work/views" "$final" --only "$3" --target "$target" 2>&1); then
     echo "FAIL $1: passed its bad input"
     failed=$((failed + 1))
   elif grep -q "^$2" <<<"$output"; then

@@ -26,27 +26,33 @@ view_libs_asap7 = $(sort $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA 
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))
 
 # Committed views, which sign-off compares with a fresh build
-view_committed = views/$(1)/landfall_mpl.lef $(foreach corner,$(view_$(1)_corners),views/$(1)/landfall_mpl_$(corner).lib) \
+view_committed = views/$(1)/landfall_mpl.lef $(foreach corner,$(view_$(call view_kit,$(1))_corners),views/$(1)/landfall_mpl_$(corner).lib) \
   $(foreach mode,$(view_modes),views/$(1)/landfall_mpl_$(mode).sdc)
 
-view_env = VIEW_DB=$(call flow_results,$(1))/6_final.odb VIEW_OUT=$(VIEW_BUILD)/$(1) VIEW_TARGET=views-$(1)
+# Levels: the base layouts of release 1.0 and the ECO layouts of release 1.1
+view_levels := ihp asap7 ihp-eco1 asap7-eco1
+view_kit = $(firstword $(subst -, ,$(1)))
+view_results = $(if $(findstring -eco1,$(1)),$(call eco_results,$(call view_kit,$(1))),$(call flow_results,$(1)))
+view_layout = $(if $(findstring -eco1,$(1)),eco-$(call view_kit,$(1)),flow-$(1)-final)
+
+view_env = VIEW_DB=$(call view_results,$(1))/6_final.odb VIEW_OUT=$(VIEW_BUILD)/$(1) VIEW_TARGET=views-$(1)
 view_run = openroad -exit -no_init -threads 1 flow/scripts/$(1).tcl > $(2) 2>&1 || (tail -20 $(2); false)
 
 # Each corner's parasitics and timing model in a session of its own
 define view_corner
 .PHONY: views-$(1)-$(2)
 views-$(1)-$(2): views-$(1)-folder
-	$(call view_env,$(1)) VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs_$(1),$(2))" VIEW_RULES=$(view_$(1)_rules) \
-	  VIEW_CAP_SCALE=$(view_$(1)_scale_$(2)) VIEW_VIA_RC=$(view_$(1)_via_rc) VIEW_SDC=constraints/$(1)/landfall_func.sdc \
+	$(call view_env,$(1)) VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs_$(3),$(2))" VIEW_RULES=$(view_$(3)_rules) \
+	  VIEW_CAP_SCALE=$(view_$(3)_scale_$(2)) VIEW_VIA_RC=$(view_$(3)_via_rc) VIEW_SDC=constraints/$(3)/landfall_func.sdc \
 	  $(call view_run,views_corner,$(VIEW_BUILD)/$(1)/corner_$(2).log)
 endef
 
 # The SDC of each mode, resolved with every corner loaded
 define view_mode
 .PHONY: views-$(1)-sdc-$(2)
-views-$(1)-sdc-$(2): $(foreach corner,$(view_$(1)_corners),views-$(1)-$(corner))
-	$(call view_env,$(1)) VIEW_MODE=$(2) VIEW_SDC=constraints/$(1)/landfall_$(2).sdc VIEW_CORNERS="$(view_$(1)_corners)" \
-	  $(foreach corner,$(view_$(1)_corners),VIEW_LIBS_$(corner)="$(call view_libs_$(1),$(corner))") \
+views-$(1)-sdc-$(2): $(foreach corner,$(view_$(3)_corners),views-$(1)-$(corner))
+	$(call view_env,$(1)) VIEW_MODE=$(2) VIEW_SDC=constraints/$(3)/landfall_$(2).sdc VIEW_CORNERS="$(view_$(3)_corners)" \
+	  $(foreach corner,$(view_$(3)_corners),VIEW_LIBS_$(corner)="$(call view_libs_$(3),$(corner))") \
 	  $(call view_run,views_sdc,$(VIEW_BUILD)/$(1)/sdc_$(2).log)
 endef
 
@@ -54,7 +60,7 @@ define view_targets
 .PHONY: views-$(1) views-$(1)-folder views-$(1)-layout views-$(1)-build views-$(1)-check views-$(1)-selftest views-$(1)-update
 views-$(1): views-$(1)-check views-$(1)-selftest
 
-views-$(1)-folder: flow-$(1)-final
+views-$(1)-folder: $(call view_layout,$(1))
 	rm -rf $(VIEW_BUILD)/$(1)
 	mkdir -p $(VIEW_BUILD)/$(1)
 
@@ -62,13 +68,14 @@ views-$(1)-layout: views-$(1)-folder
 	$(call view_env,$(1)) $(call view_run,views_layout,$(VIEW_BUILD)/$(1)/layout.log)
 
 views-$(1)-build: views-$(1)-layout $(foreach mode,$(view_modes),views-$(1)-sdc-$(mode))
-	cp $(call flow_results,$(1))/6_final.gds $(VIEW_BUILD)/$(1)/landfall_mpl.gds
+	cp $(call view_results,$(1))/6_final.gds $(VIEW_BUILD)/$(1)/landfall_mpl.gds
 
 views-$(1)-check: views-$(1)-build
-	$(VIEW_PYTHON) checks/views.py $(1) $(VIEW_BUILD)/$(1) $(call flow_results,$(1))/6_final.odb
+	$(VIEW_PYTHON) checks/views.py $(call view_kit,$(1)) $(VIEW_BUILD)/$(1) $(call view_results,$(1))/6_final.odb \
+	  --target views-$(1)
 
 views-$(1)-selftest: views-$(1)-build
-	bash checks/views_selftest.sh $(1) $(VIEW_BUILD)/$(1) $(call flow_results,$(1))/6_final.odb
+	bash checks/views_selftest.sh $(call view_kit,$(1)) $(VIEW_BUILD)/$(1) $(call view_results,$(1))/6_final.odb views-$(1)
 
 # After a change of the layout or the scripts, the committed views follow
 views-$(1)-update: views-$(1)-build
@@ -76,6 +83,7 @@ views-$(1)-update: views-$(1)-build
 	cp $(foreach file,$(call view_committed,$(1)),$(VIEW_BUILD)/$(1)/$(notdir $(file))) views/$(1)/
 endef
 
-$(foreach kit,$(FLOW_KITS),$(eval $(call view_targets,$(kit))))
-$(foreach kit,$(FLOW_KITS),$(foreach corner,$(view_$(kit)_corners),$(eval $(call view_corner,$(kit),$(corner)))))
-$(foreach kit,$(FLOW_KITS),$(foreach mode,$(view_modes),$(eval $(call view_mode,$(kit),$(mode)))))
+$(foreach level,$(view_levels),$(eval $(call view_targets,$(level))))
+$(foreach level,$(view_levels),$(foreach corner,$(view_$(call view_kit,$(level))_corners),\
+  $(eval $(call view_corner,$(level),$(corner),$(call view_kit,$(level))))))
+$(foreach level,$(view_levels),$(foreach mode,$(view_modes),$(eval $(call view_mode,$(level),$(mode),$(call view_kit,$(level))))))
