@@ -41,6 +41,25 @@ holds the figures of both sign-off runs. The cell counts come from synthesis
 of the frozen RTL, and the utilization from ``checks/floorplan.py --final``
 on both layouts.
 
+Release 1.1
+-----------
+
+Release 1.1 drops a listener's hold line when the listener is disabled in
+``CTRL`` (DR-16, and the ``CTRL`` rows of :doc:`interface`). It is a
+functional ECO on the release 1.0 layouts, so the outline, the pins, their
+order and the clock tree are unchanged, and each kit's LEF equals release
+1.0's but for its first line. The views of release 1.0 stay in
+``views/ihp`` and ``views/asap7``, and those of release 1.1 are in
+``views/ihp-eco1`` and ``views/asap7-eco1``, written by ``make
+views-KIT-eco1``.
+
+On ASAP7 the ECO level ends in SIGNOFF PASS, with setup +45.4 ps at SS and
+hold +4.3 ps at FF, 63 cells added and 439 nets rerouted
+(``runs/eco_1_1.rst``). On IHP it misses setup by 1.107 ns at the slow
+corner, so the IHP views of release 1.1 must not be used yet. Until the
+IHP level is signed off, the chip's workaround for ``hold_ble`` below
+stays in place on IHP.
+
 Views
 -----
 
@@ -630,7 +649,8 @@ fixed.
        its own in sign-off, which times the functional mode and shift.
      - Capture at the shift clock, or time capture on the netlist with the
        functional constraints and ``test_mode`` at 1.
-   * - ``hold_ble`` while BLE is disabled
+   * - ``hold_ble`` while BLE is disabled (release 1.0, and IHP until its
+       release 1.1 level is signed off)
      - If BLE is disabled while ``hold_ble`` is high, the RTL keeps it high
        until the BLE chain takes its first sample after being enabled
        again, where the model drops it at the disable. The AGC then stays

@@ -16,6 +16,23 @@ landfall_asap7,setup_slack_ns,0.045666
 landfall_asap7,synth_cells,48780
 landfall_asap7,timed_endpoints,40582
 landfall_asap7,wire_length_um,205230
+landfall_asap7_eco1,bench_adc_interval_cycles,8
+landfall_asap7_eco1,bench_output_interval_cycles,32
+landfall_asap7_eco1,bench_power_from_ns,243.3
+landfall_asap7_eco1,bench_power_to_ns,101303
+landfall_asap7_eco1,cell_area_um2,8345.01
+landfall_asap7_eco1,core_area_um2,14668.5
+landfall_asap7_eco1,die_area_um2,15210.8
+landfall_asap7_eco1,excepted_endpoints,770
+landfall_asap7_eco1,exceptions,10
+landfall_asap7_eco1,hold_slack_ns,0.004314
+landfall_asap7_eco1,max_delays_ns,0.8889
+landfall_asap7_eco1,period_ns,0.8889
+landfall_asap7_eco1,power_mw,6.96828
+landfall_asap7_eco1,setup_slack_ns,0.045372
+landfall_asap7_eco1,synth_cells,48680
+landfall_asap7_eco1,timed_endpoints,40582
+landfall_asap7_eco1,wire_length_um,206858
 landfall_ihp,bench_adc_interval_cycles,8
 landfall_ihp,bench_output_interval_cycles,32
 landfall_ihp,bench_power_from_ns,243.3

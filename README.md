@@ -81,6 +81,7 @@ compared.
 | Release | Commit | What it holds |
 |---|---|---|
 | 1.0 | `8bf4ff9` | IHP run 6 and ASAP7 run 3 as signed off, from the RTL frozen at `d602010`, with hand-off views (`make views`), their check (`checks/views.py`), the integration notes and a release sign-off run of both levels |
+| 1.1 | not released | a disabled listener drops its AGC hold (DR-16), as a functional ECO on both release 1.0 layouts; the ASAP7 ECO level is signed off, the IHP one misses setup |
 
 Release 1.0 changed no RTL and no layout. It added the views and their
 check, listed the committed views under `[[rebuilt]]` so that every
@@ -92,6 +93,30 @@ documents and a CI check of the integration notes' tables. None of them
 changes what the layouts, the views or sign-off read. `.ci/run` passed on a
 clean clone of `79ab307` with an empty `HOME` in 28 minutes
 (`runs/release_1_0.rst`, CI).
+
+Release 1.1 fixes DR-16 (`doc/design_review.rst`): a listener disabled
+while its hold line was high kept the hold high for as long as it stayed
+disabled. The specification now fixes the cycle at which the hold falls
+(`doc/interface.rst`, the `CTRL` rows), the fix is a patch in `eco/` that
+`make` applies to a copy of the frozen RTL and bench, and three new bench
+cases fail on the frozen RTL and pass on the patched one at both kits'
+clocks. With the new bench, release 1.0's mutant survivor 15 is caught. The
+ECO stage (`make eco-ihp`, `make eco-asap7`) copies the changed logic into
+each base's routed database and routes only the nets it touched, with every
+other wire held, as the flow variant `eco1`. Each ECO level has its own
+sign-off configuration (`signoff/landfall_KIT_eco1.toml`) with a `[frozen]`
+table and goals on cells added, moved and resized and nets rerouted.
+
+Release 1.1 is not complete (`runs/eco_1_1.rst`). The ASAP7 ECO level
+`landfall_asap7_eco1` ends in SIGNOFF PASS (29 checks passed): 63 cells
+added, 40 swept, none moved or resized, 439 nets rerouted, setup +45.4 ps
+and hold +4.3 ps, with pins, their order, the outline and the clock tree
+unchanged. The IHP ECO level routes clean but misses setup by 1.107 ns on
+55 endpoints (SIGNOFF FAIL): the copied cones of the unit enables load two
+weak gates of the base across about 0.5 mm of wire, and the stage does not
+yet repair the new connections. The views of both ECO levels are in
+`views/ihp-eco1` and `views/asap7-eco1` (the IHP ones from a layout that is
+not signed off), and the table of targets above is release 1.0's.
 
 ## RTL freeze
 
@@ -113,11 +138,11 @@ once through detailed routing to GDS.
 `signoff/pending` is empty, and the release runs allowed nothing open.
 Outside the sign-off command, these stay open in release 1.0:
 
-- In one state the RTL keeps `hold_ble` high while BLE is disabled and
-  drops it only when BLE is enabled again, where the model drops it at the
-  disable. No bench case disables BLE with the hold high, so the
-  difference is untested, and the specification does not say which is
-  meant. The integration notes give what the chip can do about it.
+- In release 1.0 the RTL keeps `hold_ble` (and `hold_zigbee`) high while
+  its listener is disabled, and drops it only when the listener is enabled
+  again. The specification now says the hold falls at the disable (DR-16).
+  Release 1.1 fixes it by an ECO, signed off on ASAP7 and not yet on IHP;
+  until then the integration notes give what the chip can do about it.
 - Three mutants survive the bench on both levels and a fourth on ASAP7
   (IHP 28 of 30, ASAP7 27 of 30, 19 of 20 in control logic on both).
   Survivor 2 (`restart_settle[0]` stuck at 0 in the arbiter) and survivor
@@ -128,7 +153,9 @@ Outside the sign-off command, these stay open in release 1.0:
   `hold_ble` fall one cycle earlier after BLE is enabled again while the
   hold is high, a cycle the specification does not fix, so no test asserts
   it. These were found by reading the RTL and by simulation with an added
-  probe, not by a proof.
+  probe, not by a proof. On the patched sources of release 1.1 the IHP
+  draw leaves survivors 2 and 92 only (`make bench-ihp-eco1`), and the
+  first ASAP7 ECO sign-off run the same two.
 - ASAP7 hold is met by +4.1 ps at FF, after hold repair inserted 7,422
   buffers at a 12 ps margin, most of them on scan hops.
 - The IHP clock tree spreads its registers' arrivals over 1.04 ns
@@ -144,7 +171,13 @@ Outside the sign-off command, these stay open in release 1.0:
   the clock tree stage moves them into the core (`doc/implementation.rst`,
   Unit placement). Sign-off passes, gating checks included.
 - The bench's 12 runs took 76 s (IHP) and 83 s (ASAP7) in the release
-  runs, against the command's guide of 40 s.
+  runs, against the command's guide of 40 s. The release 1.1 bench adds
+  about 4 s.
+- The ECO stage's attempts grow the list of rerouted nets by a few each
+  time (`runs/eco_1_1.rst`), and each runs the router's pin access for the
+  whole die again. Holding wires as special nets is a workaround: the
+  router checks new wires against them by spacing alone and refuses a net
+  that changes from held to routed between two of its calls.
 
 No row is a fault of the `signoff` command.
 
@@ -156,9 +189,10 @@ No row is a fault of the `signoff` command.
 | `model/` | bit-exact Python model, its tests, the generators of the RTL tables and of the bench cases |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/kit/` holds the only kit-specific file, the clock gate |
 | `tb/` | self-checking top-level testbench |
+| `eco/` | release 1.1 patch of the frozen RTL and bench, applied by `make eco-src` to a copy |
 | `tests/cases/` | bench cases written by the model, and the bad inputs of the project's own checks |
 | `constraints/` | SDC for each kit and mode |
-| `flow/` | OpenROAD-flow-scripts configuration and hooks for each kit |
+| `flow/` | OpenROAD-flow-scripts configuration and hooks for each kit, and the ECO stage (`flow/eco.mk`, `flow/scripts/eco*`) |
 | `checks/` | the project's own checks: floorplan and scan targets, four-state simulation, gating and isolation, scan shift, power ratios |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records, layout pictures and report excerpts |
@@ -180,7 +214,7 @@ integration notes' tables against the committed views, both kits through
 global placement side by side, `signoff run --early` on each placed
 database, the floorplan and scan check, the four-state simulation and the
 checks' self-test, then `signoff run --only lock,design,bench,mutants,coverage`
-on each level.
+on each level, the ECO levels of release 1.1 included.
 
 | Command | What it does |
 |---|---|
@@ -195,6 +229,11 @@ on each level.
 | `make final-checks-ihp` | utilization and outline, scan shift, gating and isolation, and power ratios on the final IHP layout (ASAP7 alike, with the SLVT share) |
 | `python3 runs/pictures.py KIT DB GDS PREFIX` | layout and congestion pictures of a routed run |
 | `python3 runs/units.py KIT DB PNG` | placed cells of a final layout coloured by unit |
+| `make eco-src` | the frozen RTL and bench with the patches of `eco/` applied, in `build/eco/src` |
+| `make eco-ihp` | release 1.1 ECO of the IHP layout: synthesis of the patched RTL, then the ECO stage on the base's final database (ASAP7 alike) |
+| `make bench-ihp-eco1` | bench, mutants and coverage of the IHP ECO level on the patched sources (ASAP7 alike) |
+| `make signoff-ihp-eco1` | views and whole sign-off of the IHP ECO level (ASAP7 alike); `make signoff` runs the base and ECO levels of both kits |
+| `openroad -python runs/eco_picture.py START FINAL PNG` | cells added and nets rerouted by an ECO |
 
 A stage reruns only when the content of its inputs changes. `build/` is a
 scratch folder and may be a link to a cache folder.
