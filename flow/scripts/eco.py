@@ -324,6 +324,66 @@ def fanout(net):
         1 for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
 
 
+def end_location(term):
+    """Centre of a pin's cell, or of a port's pin."""
+    if isinstance(term, odb.dbBTerm):
+        box = term.getBBox()
+        return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+    return location(term.getInst())
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def place_groups(cells):
+    """New cells joined by new nets form a group, placed at the median of the group's outside pins."""
+    names = {inst.getName() for inst in cells}
+    group = {name: name for name in names}
+
+    def root(name):
+        while group[name] != name:
+            group[name] = group[group[name]]
+            name = group[name]
+        return name
+
+    for inst in cells:
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.isOutputSignal() and net is not None:
+                for load in net.getITerms():
+                    if load.getInst().getName() in names:
+                        group[root(load.getInst().getName())] = root(inst.getName())
+
+    ends = defaultdict(list)
+    for inst in cells:
+        outside = ends[root(inst.getName())]
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() != "SIGNAL":
+                continue
+            if iterm.isInputSignal():
+                driver = net.getFirstOutput()
+                if driver is None:
+                    outside.extend(b for b in net.getBTerms() if b.getIoType() == "INPUT")
+                elif driver.getInst().getName() not in names:
+                    outside.append(driver)
+            elif iterm.isOutputSignal():
+                outside.extend(t for t in net.getITerms()
+                               if t.isInputSignal() and t.getInst().getName() not in names)
+                outside.extend(b for b in net.getBTerms() if b.getIoType() == "OUTPUT")
+
+    for inst in cells:
+        points = [end_location(end) for end in ends[root(inst.getName())]]
+        if not points:
+            continue
+        xs = sorted(x for x, _ in points)
+        ys = sorted(y for _, y in points)
+        master = inst.getMaster()
+        inst.setLocation(xs[(len(xs) - 1) // 2] - master.getWidth() // 2,
+                         ys[(len(ys) - 1) // 2] - master.getHeight() // 2)
+    return len({root(name) for name in names})
+
 def hold_wires(block, touched):
     """Every routed net but the touched ones becomes special, its wire detached and its shapes fixed."""
     held = {}
@@ -497,6 +557,7 @@ def main():
     made = {}
     extra_loads = defaultdict(int)
     split = []
+    split_loads = {}
     sources = {}
     rejected = set()
     unproved_matches = set()
@@ -555,6 +616,7 @@ def main():
         next(iterm for iterm in buffer_pins if iterm.isOutputSignal()).connect(output)
         added.append((buffer, "fanout split of " + full.getName(), near))
         split.append((full.getName(), moved.getInst().getName()))
+        split_loads[buffer.getName()] = moved.getInst()
         sources[output.getName()] = sources.get(full.getName(), (layout, full.getName()))
         carriers[value].append(output)
         return output
@@ -642,6 +704,65 @@ def main():
         frontier.update(inputs)
         loosened.update(inputs)
 
+    # Placement and long connections
+    # With every cone next to its load, IHP's copies hung branches of up to
+    # 0.9 mm on weak gates of the 802.15.4 branch, and setup failed by 1.1 ns.
+    # There the new cells joined by new nets are placed together, at the
+    # median of the pins outside the group, and a buffer beside the driver
+    # takes each new load beyond the set length.
+    # A fanout split takes the place of the load that it took over.
+    groups = 0
+    if os.environ.get("LANDFALL_ECO_PLACEMENT", "loads") == "groups":
+        for inst, _, _ in added:
+            if inst.getName() in split_loads:
+                x, y = location(split_loads[inst.getName()])
+                inst.setLocation(x - inst.getMaster().getWidth() // 2, y - inst.getMaster().getHeight() // 2)
+        groups = place_groups([inst for inst, _, _ in added if inst.getName() not in split_loads])
+    length = round(float(os.environ.get("LANDFALL_ECO_BUFFER_LENGTH", "0")) * block.getDbUnitsPerMicron())
+    long_connections = []
+    if length:
+        rewired_pins = {(layout_registers[key][2].getName(), layout_pin) for key, _, layout_pin, _ in changed}
+
+        def added_load(iterm):
+            name = iterm.getInst().getName()
+            if name in split_loads:
+                return False
+            return name.startswith(PREFIX + "_") or (name, iterm.getMTerm().getName()) in rewired_pins
+
+        nets = {}
+        for inst, _, _ in added:
+            for iterm in inst.getITerms():
+                if iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL":
+                    nets[iterm.getNet().getName()] = iterm.getNet()
+        for key, _, layout_pin, _ in changed:
+            net = layout_registers[key][2].findITerm(layout_pin).getNet()
+            nets[net.getName()] = net
+        for name in sorted(nets):
+            net = nets[name]
+            driver = net.getFirstOutput()
+            if driver is None:
+                continue
+            origin = location(driver.getInst())
+            far = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and added_load(iterm)
+                   and distance(origin, location(iterm.getInst())) > length]
+            if not far:
+                continue
+            counter[0] += 1
+            master = db.findMaster(os.environ["LANDFALL_ECO_BUFFER"])
+            buffer = odb.dbInst_create(block, master, f"{PREFIX}_long_{counter[0]}")
+            output = odb.dbNet_create(block, f"{PREFIX}_net_{counter[0]}")
+            for iterm in far:
+                iterm.disconnect()
+                iterm.connect(output)
+            buffer_pins = [iterm for iterm in buffer.getITerms() if iterm.isInputSignal() or iterm.isOutputSignal()]
+            next(iterm for iterm in buffer_pins if iterm.isInputSignal()).connect(net)
+            next(iterm for iterm in buffer_pins if iterm.isOutputSignal()).connect(output)
+            buffer.setLocation(origin[0] - master.getWidth() // 2, origin[1] - master.getHeight() // 2)
+            buffer.setPlacementStatus("PLACED")
+            added.append((buffer, "long connection of " + name, origin))
+            long_connections.append((name, len(far), max(distance(origin, location(iterm.getInst())) for iterm in far)
+                                     / block.getDbUnitsPerMicron()))
+
     # Loads over the fanout limit
     over = []
     if max_fanout:
@@ -661,10 +782,13 @@ def main():
         "fanout_splits": split,
         "cells_removed": removed,
         "over_fanout": over,
+        "placement_groups": groups,
+        "long_connections": long_connections,
     }
     Path(report_path).write_text(json.dumps(report, indent=1) + "\n")
     print(f"eco: {len(changed)} inputs rewired, {len(added)} cells added, {len(removed)} removed, "
-          f"{len(set(reused.values()))} layout nets reused, {len(over)} nets over the fanout limit")
+          f"{len(set(reused.values()))} layout nets reused, {len(long_connections)} long connections buffered, "
+          f"{len(over)} nets over the fanout limit")
     if over:
         raise SystemExit(f"eco: nets over the fanout limit: {over}")
 
