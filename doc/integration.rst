@@ -53,12 +53,12 @@ order and the clock tree are unchanged, and each kit's LEF equals release
 ``views/ihp-eco1`` and ``views/asap7-eco1``, written by ``make
 views-KIT-eco1``.
 
-On ASAP7 the ECO level ends in SIGNOFF PASS, with setup +45.4 ps at SS and
-hold +4.3 ps at FF, 63 cells added and 439 nets rerouted
-(``runs/eco_1_1.rst``). On IHP it misses setup by 1.107 ns at the slow
-corner, so the IHP views of release 1.1 must not be used yet. Until the
-IHP level is signed off, the chip's workaround for ``hold_ble`` below
-stays in place on IHP.
+Both ECO levels end in SIGNOFF PASS (``runs/eco_1_1.rst``). On ASAP7 setup
+is +45.4 ps at SS and hold +4.3 ps at FF, with 63 cells added and 439 nets
+rerouted. On IHP setup is +0.064 ns at the slow corner and hold +0.030 ns
+at the fast one, with 113 cells added and 569 nets rerouted. The chip's
+workaround for ``hold_ble`` below is needed with the views of release 1.0
+only.
 
 Views
 -----
@@ -649,8 +649,7 @@ fixed.
        its own in sign-off, which times the functional mode and shift.
      - Capture at the shift clock, or time capture on the netlist with the
        functional constraints and ``test_mode`` at 1.
-   * - ``hold_ble`` while BLE is disabled (release 1.0, and IHP until its
-       release 1.1 level is signed off)
+   * - ``hold_ble`` while BLE is disabled (release 1.0)
      - If BLE is disabled while ``hold_ble`` is high, the RTL keeps it high
        until the BLE chain takes its first sample after being enabled
        again, where the model drops it at the disable. The AGC then stays

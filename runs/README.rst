@@ -353,13 +353,20 @@ figure does not exist at that stage.
      - .
      - 0 judged, SIGNOFF PASS
      - 8,345 um2, 63 cells added
-   * - IHP ECO of release 1.1, eighth attempt, sign-off
+   * - IHP first ECO of release 1.1, eighth attempt, sign-off
      - -1.107 ns
      - -8.681 ns
      - met
      - .
      - routing check passes; SIGNOFF FAIL on setup
      - 91 cells added
+   * - IHP second ECO of release 1.1, ninth attempt, sign-off
+     - +0.064 ns
+     - 0
+     - +0.030 ns
+     - .
+     - 0 markers, SIGNOFF PASS
+     - 113 cells added
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.
@@ -384,10 +391,10 @@ makes them from each kit's final database:
    python3 runs/units.py asap7 build/asap7/results/asap7/landfall_asap7/base/6_final.odb runs/asap7/units.png
 
 ``ihp/eco1.png`` and ``asap7/eco1.png`` show the ECO layouts of release
-1.1, their new cells and rerouted nets over the base's cells
+1.1 (IHP's second), their new cells and rerouted nets over the base's cells
 (``runs/eco_picture.py``, ``eco_1_1``).
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level, written by ``signoff run ... --record``: IHP run 6 and ASAP7
-run 3, and the ASAP7 ECO level of release 1.1 (``eco_1_1``). The release
+run 3, and both ECO levels of release 1.1 (``eco_1_1``). The release
 1.0 runs were compared with it and not recorded (``release_1_0``).

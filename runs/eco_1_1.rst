@@ -56,8 +56,10 @@ load nearest to them. ASAP7 has no fanout limit.
 Placement and routing
 ---------------------
 
-The new cells start at their loads and are legalized with every other cell
-locked. No cell of the base moved or changed size.
+On ASAP7 the new cells start at their loads. On IHP they start in groups,
+with buffers on the long connections (IHP second layout, below). Either way
+they are legalized with every other cell locked, and no cell of the base
+moved or changed size.
 
 A second router session on a routed database routes every net again. On
 the unchanged IHP base, one pass of ``detailed_route`` left 1,234 markers at
@@ -78,8 +80,9 @@ held nets too. A router session refuses a held net that becomes a routed one
 between two of its calls (DRT-0218 and DRT-0053 were seen), so each attempt
 starts from the base database again.
 
-The attempts on the rebuilt bases, at commit ``291a76a`` (markers are
-those of the rule check that involve a rerouted wire):
+The attempts of the first layouts on the rebuilt bases, at commit
+``291a76a`` (markers are those of the rule check that involve a rerouted
+wire):
 
 =======  ===========================================  =================================
 Attempt  IHP                                          ASAP7
@@ -103,20 +106,20 @@ Attempt  IHP                                          ASAP7
 Each attempt frees the held nets next to the last attempt's new wires, and
 their new wires can meet other held nets, so the lists grew by fewer nets
 each time. ASAP7 was clean after seven attempts and IHP after eight, the
-last that the stage allows. Each attempt takes about 9 minutes on IHP and 6
+last that the stage then allowed (twelve now). Each attempt takes about 9 minutes on IHP and 6
 on ASAP7 on 7 threads, most of it in the router's pin access, which every
 attempt runs again for the whole die. The rule check finds 114 markers in
 the unchanged IHP base and 124 in the ASAP7 base, none of them on a net
 that the ECO touches; sign-off judges its own tiles.
 
-``runs/ihp/eco1.png`` and ``runs/asap7/eco1.png`` show the final ECO
-layouts (``runs/eco_picture.py``): the new cells in red, in three groups at
-the BLE branch, the 802.15.4 branch and the clock entry, with IHP's diodes
-along the long nets, and the nets whose wiring changed in cyan (335 on IHP,
-396 on ASAP7), over the base's cells in grey.
+``runs/asap7/eco1.png`` shows the final ASAP7 ECO layout
+(``runs/eco_picture.py``): the new cells in red, in three groups at the BLE
+branch, the 802.15.4 branch and the clock entry, and the 396 nets whose
+wiring changed in cyan, over the base's cells in grey. The IHP picture is
+of the second layout.
 
 ==========================================  ==============  ==============
-Final ECO layouts                           IHP             ASAP7
+ECO layouts at ``291a76a``                  IHP (first)     ASAP7
 ==========================================  ==============  ==============
 Cells added (logic and splits, diodes)      84, 7           63, 0
 Cells removed                               44              40
@@ -212,7 +215,7 @@ ASAP7 ends in SIGNOFF PASS, with the base levels' bars and the ECO's goals:
    SIGNOFF PASS landfall_asap7_eco1: 29 passed; not applicable: macros, antenna, levels, faults, record
 
 ==========================  ================  ==================  ==================
-Figure                      ASAP7 run 3       ASAP7 ECO           IHP ECO
+Figure                      ASAP7 run 3       ASAP7 ECO           IHP first ECO
 ==========================  ================  ==================  ==================
 Setup slack                 +45.7 ps          +45.4 ps            -1.107 ns
 Hold slack                  +4.1 ps           +4.3 ps             met
@@ -246,18 +249,141 @@ them are driven by ``sg13g2_nor2_1`` and ``sg13g2_nor3_1``, which now drive
    3  103.9007  2.0146  1.6306  8.0081 ^ _109194_/Y (sg13g2_nor3_1)
    1    6.0011  0.3266  0.4467  8.4548 v eco1_8/Y (sg13g2_nor3_1)
 
-The stage chooses the carrier nearest to the changed register, but copies
-the gates at their synthesized size and buffers nothing. The fix is a
-repair of the new and touched nets after placement (buffering the long
-connections and sizing the new gates, with the base's cells held), or
-placing the cone next to its inputs rather than its register. The ASAP7
-paths are short enough that its slack held.
+The stage put every new cell next to the register that it feeds, so each
+reused net of the base got a branch to the clock entry. The ASAP7 paths
+were short enough that its slack held.
+
+IHP second layout
+-----------------
+
+In the first IHP layout 81 nets of the base carried a new load, and 40 of
+those loads lay more than 100 um from their driver (up to 0.88 mm). The
+three base nets on the failing paths grew from 9 to 712 um, 43 to 712 um and
+54 to 790 um of half-perimeter. We read the base's routed timing (the
+flow's own parasitics) at the drivers of the reused nets: none had less than
+0.80 ns of setup slack, and a branch of 0.5 mm costs a ``_1`` gate well over
+1 ns.
+
+Two changes went into the stage, for IHP only:
+
+- The new cells that new nets join form groups (five here), and each group
+  starts at the median of the pins outside it, so that the cone's own
+  wiring is short. A fanout split starts where the load that it took over
+  was.
+- Each new load more than 150 um from its driver, on a base net or a new
+  one, moves to a new ``sg13g2_buf_4`` beside the driver (29 here). A
+  branch of 150 um costs a weak gate about 0.3 ns at the slow corner.
+
+A first try placed each new cell at the median of its own pins. The chains
+then spread along their routes, with a buffer at every long hop, and
+``clock_entry[7].unit_enable`` came out 0.15 ns worse than in the base at
+placement (estimated parasitics, slow corner). Groups placed at one point
+left every endpoint's estimated slack as in the base (worst +0.12 ns in
+both, ``clock_entry[7].unit_enable`` +0.41 ns against +0.23 ns). Before the
+split rule, a split moved with its group, and its base load's path ran
+through two new buffers (``clock_entry[8].unit_enable`` -0.09 ns
+estimated).
+
+The stage at commit ``c5fcec3`` added 113 cells (79 logic, 5 splits, 29
+buffers) and swept 44. It touched 223 nets and routed 305 neighbours again,
+and the attempts added 75 held nets:
+
+=======  ==================================================
+Attempt  IHP second layout
+=======  ==================================================
+1        26 held nets in the router's markers, 25 of them
+         signal nets, which the next attempt routes
+2        2 more, router
+3        1 more, router (a clock leaf net)
+4        router clean after a diode round; 31 held nets in
+         rule-check markers (146 markers)
+5        5 more, router
+6        router clean after a diode round; 9 more, rule
+         check (125 markers)
+7        router clean after a diode round; 1 more, rule
+         check (116 markers)
+8        1 more, router
+9        router clean after a diode round; 116 markers,
+         none beside rerouted wires
+=======  ==================================================
+
+The last two markers lie on one rerouted net each
+(``u_zigbee.despreader.symbol[0]`` on Metal3 and
+``u_zigbee.despreader.symbol_valid`` on Metal4), between the landing pads
+of two vias of the net, 0.19 um and 0.13 um apart. The base has 114 markers
+and every one of them is of that kind (100 on Metal2, 7 on Metal3, 6 on
+Metal4, 1 on Metal1), for example ``net610`` between its Via3 and Via4 pads
+on Metal4, and sign-off's DRC passed the base with all of them. The rule
+check's script now leaves such markers to sign-off, and also leaves any
+marker that the base has in the same place (``rd_seq[11]`` is one). The
+stage had stopped on them. The rule was then run again on the ninth
+attempt's report (it found nothing to free) and the flow's final report
+and GDS were made from that attempt's database, which are the stage's last
+steps. ``make eco-ihp`` was not run again from the start after this
+change.
+
+``runs/ihp/eco1.png`` shows this layout: the 113 new cells and 5 diodes in
+red, in groups at the 802.15.4 branch, the BLE branch and the clock entry,
+and the 521 nets whose wiring changed (by the picture script's count) in
+cyan.
+
+After ``make views-ihp-eco1``, whose views check passed (13 of 13 items,
+and its self-test 2 of 2), the whole sign-off run of the second layout
+(``signoff run signoff/landfall_ihp_eco1.toml -j 12 --record``) ended in
+SIGNOFF PASS. Its check lines are in ``runs/ihp/eco1_signoff_summary.txt``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 123 s
+   PASS  frozen       4 of 4 items passed, 160 s
+   PASS  routing      6 of 6 items passed, 304 s
+   PASS  lvs          8 of 8 items passed, 485 s
+   PASS  mutants      2 of 2 items passed, 514 s
+   PASS  drc          3 of 3 items passed, 2997 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS landfall_ihp_eco1: 30 passed; not applicable: macros, levels, faults, record
+
+The DRC ran the deck's extra rules too, with 0 markers, so the four
+single-net markers that the rule check left on rerouted nets are not
+violations of the deck.
+
+==========================  ================  ==================  ==================
+Figure                      IHP run 6         IHP first ECO       IHP second ECO
+==========================  ================  ==================  ==================
+Setup slack (slow)          +0.064 ns         -1.107 ns           +0.064 ns
+Hold slack (fast)           +0.032 ns         met                 +0.030 ns
+Power, workload             24.19 mW          .                   24.20 mW
+IR drop                     0.36%             .                   0.36% (4.3 mV)
+Clock skew, port skew       1.04, 0.143 ns    .                   1.04, 0.141 ns
+Cells added, removed        .                 84 and 7 diodes,    113 and 5 diodes,
+                                              44                  44
+Cells moved, resized        .                 .                   0, 0
+Nets rerouted               .                 380                 569
+DRC markers                 0                 .                   0
+Mutants caught              28 of 30          .                   29 of 30 and 1
+                                                                  proved equal
+Verdict                     SIGNOFF PASS      SIGNOFF FAIL        SIGNOFF PASS
+==========================  ================  ==================  ==================
+
+The first layout's nets rerouted (380) is from a ``--only frozen`` run of
+sign-off on it. The mutant draw listed survivors 2 and 92 and proved one of
+them equivalent, which it had not done on the first layout's bench run. The
+run wrote the level's figures to ``runs/signoff.csv``.
 
 What was not checked
 --------------------
 
 - The rule check between attempts uses the router's rules. Sign-off's
-  KLayout deck ran on its own windows only, as for release 1.0.
+  KLayout deck ran on its own windows only on ASAP7, as for release 1.0.
+- The IHP placement was judged with the flow's placement estimates of
+  wire load at the slow corner. Hold was left to sign-off.
+- Two runs of the same IHP stage differed from their first attempt on (51
+  and 52 nets in the router's markers), and the cause was not found. The
+  ASAP7 stage was run again after the IHP change and gave the same DEF as
+  its signed-off layout (seven attempts with the same marker counts).
+- ``make eco-ihp`` was not run again from the start after the rule check's
+  change, so the IHP layout comes from the stage's ninth attempt and its
+  last steps, run as described above.
 - The bench's busy-branch scenes accept the second or third edge, since the
   ports do not show whether the branch is still working.
 - The window of 640 cycles holds for the default history depth of 64; other

@@ -50,3 +50,20 @@ landfall_ihp,setup_slack_ns,0.063988
 landfall_ihp,synth_cells,99160
 landfall_ihp,timed_endpoints,40587
 landfall_ihp,wire_length_um,2.66368e+06
+landfall_ihp_eco1,bench_adc_interval_cycles,8
+landfall_ihp_eco1,bench_output_interval_cycles,32
+landfall_ihp_eco1,bench_power_from_ns,243.3
+landfall_ihp_eco1,bench_power_to_ns,614663
+landfall_ihp_eco1,cell_area_um2,1.12034e+06
+landfall_ihp_eco1,core_area_um2,1.9412e+06
+landfall_ihp_eco1,die_area_um2,1.98498e+06
+landfall_ihp_eco1,excepted_endpoints,782
+landfall_ihp_eco1,exceptions,10
+landfall_ihp_eco1,hold_slack_ns,0.030497
+landfall_ihp_eco1,max_delays_ns,5.5556
+landfall_ihp_eco1,period_ns,5.5556
+landfall_ihp_eco1,power_mw,24.2011
+landfall_ihp_eco1,setup_slack_ns,0.064038
+landfall_ihp_eco1,synth_cells,98725
+landfall_ihp_eco1,timed_endpoints,40588
+landfall_ihp_eco1,wire_length_um,2.67328e+06

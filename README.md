@@ -81,7 +81,7 @@ compared.
 | Release | Commit | What it holds |
 |---|---|---|
 | 1.0 | `8bf4ff9` | IHP run 6 and ASAP7 run 3 as signed off, from the RTL frozen at `d602010`, with hand-off views (`make views`), their check (`checks/views.py`), the integration notes and a release sign-off run of both levels |
-| 1.1 | not released | a disabled listener drops its AGC hold (DR-16), as a functional ECO on both release 1.0 layouts; the ASAP7 ECO level is signed off, the IHP one misses setup |
+| 1.1 | `c5fcec3` | a disabled listener drops its AGC hold (DR-16), as a functional ECO on both release 1.0 layouts: the IHP second ECO layout (ninth attempt) and the ASAP7 ECO layout (seventh attempt) as signed off, with their views (`runs/eco_1_1.rst`) |
 
 Release 1.0 changed no RTL and no layout. It added the views and their
 check, listed the committed views under `[[rebuilt]]` so that every
@@ -107,16 +107,19 @@ other wire held, as the flow variant `eco1`. Each ECO level has its own
 sign-off configuration (`signoff/landfall_KIT_eco1.toml`) with a `[frozen]`
 table and goals on cells added, moved and resized and nets rerouted.
 
-Release 1.1 is not complete (`runs/eco_1_1.rst`). The ASAP7 ECO level
-`landfall_asap7_eco1` ends in SIGNOFF PASS (29 checks passed): 63 cells
-added, 40 swept, none moved or resized, 439 nets rerouted, setup +45.4 ps
-and hold +4.3 ps, with pins, their order, the outline and the clock tree
-unchanged. The IHP ECO level routes clean but misses setup by 1.107 ns on
-55 endpoints (SIGNOFF FAIL): the copied cones of the unit enables load two
-weak gates of the base across about 0.5 mm of wire, and the stage does not
-yet repair the new connections. The views of both ECO levels are in
-`views/ihp-eco1` and `views/asap7-eco1` (the IHP ones from a layout that is
-not signed off), and the table of targets above is release 1.0's.
+Both ECO levels end in SIGNOFF PASS (`runs/eco_1_1.rst`), with pins, their
+order, the outline and the clock tree unchanged and no cell of the base
+moved or resized. `landfall_asap7_eco1` (29 checks passed) adds 63 cells,
+sweeps 40 and reroutes 439 nets, with setup +45.4 ps and hold +4.3 ps.
+`landfall_ihp_eco1` adds 113 cells (79 of logic, 5 fanout splits and 29
+buffers on long connections), sweeps 44 and reroutes 569 nets, with setup
++0.064 ns and hold +0.030 ns, as in release 1.0 to within 2 ps. The first
+IHP ECO layout had missed setup by 1.107 ns, since its copied cones sat
+next to their registers and hung long branches on weak gates of the base.
+The stage now places IHP's new cells in groups at the median of their
+outside pins and buffers every new load over 150 um from its driver. The
+views of both ECO levels are in `views/ihp-eco1` and `views/asap7-eco1`,
+and the table of targets above is release 1.0's.
 
 ## RTL freeze
 
@@ -141,8 +144,8 @@ Outside the sign-off command, these stay open in release 1.0:
 - In release 1.0 the RTL keeps `hold_ble` (and `hold_zigbee`) high while
   its listener is disabled, and drops it only when the listener is enabled
   again. The specification now says the hold falls at the disable (DR-16).
-  Release 1.1 fixes it by an ECO, signed off on ASAP7 and not yet on IHP;
-  until then the integration notes give what the chip can do about it.
+  Release 1.1 fixes it by an ECO, signed off on both kits; the integration
+  notes give what a chip with release 1.0 can do about it.
 - Three mutants survive the bench on both levels and a fourth on ASAP7
   (IHP 28 of 30, ASAP7 27 of 30, 19 of 20 in control logic on both).
   Survivor 2 (`restart_settle[0]` stuck at 0 in the arbiter) and survivor
@@ -178,6 +181,13 @@ Outside the sign-off command, these stay open in release 1.0:
   whole die again. Holding wires as special nets is a workaround: the
   router checks new wires against them by spacing alone and refuses a net
   that changes from held to routed between two of its calls.
+- The IHP ECO layout was finished from the stage's ninth attempt after the
+  rule check between attempts changed to leave single-net via-pad markers
+  to sign-off; `make eco-ihp` was not run again from the start after that
+  change. Two runs of the same IHP stage scripts differed from their first
+  attempt on (51 and 52 nets in the router's markers), so the stage may not
+  rebuild that layout exactly; the cause was not found. The ASAP7 stage
+  rebuilt the same DEF.
 
 No row is a fault of the `signoff` command.
 
