@@ -370,6 +370,12 @@ sign-off on it. The mutant draw listed survivors 2 and 92 and proved one of
 them equivalent, which it had not done on the first layout's bench run. The
 run wrote the level's figures to ``runs/signoff.csv``.
 
+CI
+--
+
+``.ci/run`` passed on a clean clone of ``7fc96ed`` with an empty ``HOME``
+in 40 minutes (2,429 s), the ECO levels' bench runs included.
+
 What was not checked
 --------------------
 
