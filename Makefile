@@ -5,7 +5,6 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 6
 
 include flow/Makefile
-include flow/eco.mk
 include flow/views.mk
 
 .PHONY: test ci model-test tables cases checks-selftest four-state slvt trial signoff release views
@@ -57,33 +56,18 @@ endef
 
 $(foreach kit,$(FLOW_KITS),$(eval $(call kit_targets,$(kit))))
 
-# The ECO levels of release 1.1, on the patched sources
-define eco_targets
-.PHONY: bench-$(1)-eco1 signoff-$(1)-eco1 release-$(1)-eco1 final-checks-$(1)-eco1
-bench-$(1)-eco1: eco-src
-	signoff run signoff/landfall_$(1)_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
-	  --out $(SIGNOFF_OUT)/$(1)-eco1-bench
-
-signoff-$(1)-eco1: eco-$(1) views-$(1)-eco1
-	signoff run signoff/landfall_$(1)_eco1.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)-eco1
-	$(MAKE) --no-print-directory final-checks-$(1)-eco1
-
-release-$(1)-eco1: eco-$(1) views-$(1)-eco1
-	signoff run signoff/landfall_$(1)_eco1.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)-eco1-release
-	$(MAKE) --no-print-directory final-checks-$(1)-eco1
-
-final-checks-$(1)-eco1: eco-$(1)
-	$(PYTHON) checks/floorplan.py --final $(1) $(call eco_results,$(1))/6_final.odb
-	$(PYTHON) checks/scan_shift.py $(1) $(call eco_results,$(1))/6_final.v --work $(SIGNOFF_OUT)/$(1)-eco1-scan
-	$(PYTHON) checks/gating.py $(1) $(call eco_results,$(1))/6_final.v --rtl $(ECO_SOURCE)/rtl
-	$(PYTHON) checks/power.py $(1) $(call eco_results,$(1))/6_final.odb --work $(SIGNOFF_OUT)/$(1)-eco1-power
-endef
-
-$(foreach kit,$(FLOW_KITS),$(eval $(call eco_targets,$(kit))))
-
 # Four-state simulation of the synthesized IHP netlist after reset
 four-state: flow-ihp-synth
 	$(PYTHON) checks/four_state.py $(call flow_results,ihp)/1_2_yosys.v
+
+# Register port under cfg_rst_n falling across the request edge, on a
+# synthesized netlist of the port with its delays
+.PHONY: reset-race-ihp reset-race-asap7
+reset-race-ihp:
+	$(PYTHON) checks/reset_race.py ihp rtl/lf_cfg_port.sv
+
+reset-race-asap7:
+	$(PYTHON) checks/reset_race.py asap7 rtl/lf_cfg_port.sv
 
 # SLVT share of the placed ASAP7 database, and of the final one
 slvt: flow-asap7-gp
@@ -107,18 +91,17 @@ doc-tables:
 ci: model-test doc-tables
 	$(MAKE) --no-print-directory -j 2 flow-ihp-gp flow-asap7-gp
 	$(MAKE) --no-print-directory early-ihp early-asap7 floorplan-ihp floorplan-asap7 four-state slvt checks-selftest
+	$(MAKE) --no-print-directory reset-race-ihp reset-race-asap7
 	$(MAKE) --no-print-directory bench-ihp
 	$(MAKE) --no-print-directory bench-asap7
-	$(MAKE) --no-print-directory bench-ihp-eco1
-	$(MAKE) --no-print-directory bench-asap7-eco1
 
 # Trial: both kits through detailed placement
 trial:
 	$(MAKE) --no-print-directory -j 2 flow-ihp-dp flow-asap7-dp
 
 # Sign-off: both kits to GDS, hand-off views, then every check
-signoff: signoff-ihp signoff-asap7 signoff-ihp-eco1 signoff-asap7-eco1
+signoff: signoff-ihp signoff-asap7
 
-release: release-ihp release-asap7 release-ihp-eco1 release-asap7-eco1
+release: release-ihp release-asap7
 
 views: $(foreach level,$(view_levels),views-$(level))

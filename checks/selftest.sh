@@ -80,6 +80,9 @@ fi
 expect "four_state unreset" "FAIL cfg_ack known" python3 checks/four_state.py tests/cases/four_state_unreset.json
 expect "four_state unknown data" "FAIL out_data known" python3 checks/four_state.py tests/cases/four_state_unreset.json
 
+# Reset race, on release 1.1's register port
+expect "reset_race release 1.1" "FAIL accesses" python3 checks/reset_race.py ihp tests/cases/reset_race_release_1_1.sv
+
 # Gating, on a netlist with ungated flops and RTL without isolation
 expect "gating share" "FAIL gated flops" python3 checks/gating.py ihp tests/cases/gating_ungated.v --rtl tests/cases/isolation_missing
 expect "gating isolation" "FAIL isolation" python3 checks/gating.py ihp tests/cases/gating_ungated.v --rtl tests/cases/isolation_missing

@@ -72,12 +72,12 @@
       "+test=frames +case=ble_ch37,ble_ch38,ble_ch39,ble_ch10,ble_edges",
       "+test=frames +case=zb_offsets,zigbee_edges,zigbee_sfd,zigbee_no_sfd,zigbee_collision",
       "+test=replay +case=replay_zb,replay_ble,replay_held,replay_limit",
-      "+test=hold_ble +case=hold_aa,hold_ble",
+      "+test=hold_ble +case=hold_aa,hold_ble,disable_ble,disable_zigbee,disable_catch_up",
       "+test=registers",
       "+test=resets +case=replay_ble",
       "+test=frames +case=frame_writes,stream_writes",
-      "+test=replay +case=replay_twice,replay_twice_early,replay_late,replay_skip",
-      "+test=frames +case=stream_commit"
+      "+test=replay +case=replay_twice,replay_twice_early,replay_late,replay_skip,replay_offset",
+      "+test=frames +case=stream_commit,frame_ends"
     ]
   },
   "spec": "doc/spec.rst",

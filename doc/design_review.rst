@@ -6,7 +6,8 @@ and who had only the requirements and the plan. Each finding below was
 shown with a failing case. DR-12 to DR-15 come from a second reading of the
 plan, made after the RTL was written, and each was run against the design
 as it then stood. DR-16 was found after release 1.0 and is fixed in release
-1.1 by an ECO on both signed-off layouts. The table gives the fix that the plan now carries,
+1.1 by an ECO on both signed-off layouts. DR-17 to DR-19 are fixed in the
+RTL of release 1.2. The table gives the fix that the plan now carries,
 the test or run that covers it, and that cover's last result.
 
 .. list-table::
@@ -191,3 +192,54 @@ the test or run that covers it, and that cover's last result.
        at both kits' clocks, and fail on the frozen RTL (``hold_ble still
        high at clk edge 7``). With the wake term of release 1.0's survivor
        15 held at 1 the run fails too (``hold_ble fell at clk edge 6``).
+   * - DR-17
+     - A frame that passed its check sent its last sample,
+       ``s_hit + N - 1``, only once the chain had written the next sample,
+       32 cycles later with ``adc_valid`` every 8 cycles, and not before
+       the ADC ran again when it stopped after the frame. The stream's
+       one-sample lag was waived
+       for a commit ended by a failed check, a ``RELEASE`` write or a
+       disable, but not for a frame's end.
+     - medium
+     - The lag is also waived for the last sample of a passed frame, which
+       now leaves 8 cycles after the word before it, without waiting for a
+       successor.
+     - Bench case ``frame_ends`` (run ``frames``): passes at both kits'
+       clocks. On the release 1.1 RTL the last word of the first frame is
+       not out 17 cycles after the commit falls.
+   * - DR-18
+     - With the chains 1 to 3 ADC samples apart, the loser can write a
+       sample between the winner's check sample and the verdict, which
+       comes 20 to 30 cycles later. The arbiter counted the loser's writes
+       up to the verdict, so ``W`` counted that sample too: a held hit's
+       stream started one sample later than the specification gives, and
+       a held hit at its skip limit was dropped.
+     - medium
+     - The arbiter freezes the loser's write count when the winner's
+       branch takes its check sample. The loser's stop and restart points
+       are unchanged.
+     - Bench case ``replay_offset`` (run ``replay``): passes at both kits'
+       clocks. On the release 1.1 RTL its first held hit skips 62 samples
+       for 61, and a held hit with a skip of 64 never commits.
+   * - DR-19
+     - Each side of the register port used its synchronized reset, which
+       asserts asynchronously, in logic ahead of its flops and clock gates.
+       A ``cfg_rst_n`` that fell close to a ``cfg_clk`` edge could reach
+       the request level flop and the held word's clock gate differently
+       at that edge, so the request level could rise while the gate kept
+       the previous word, and the core then performed the previous
+       access's word again. On the core side the access strobe and the register file's
+       wake-up could likewise see different reset values at one edge.
+     - medium
+     - Each side of the port reads its reset through a flop of its own
+       clock, so every flop and gate of that side sees one reset value at
+       each edge. The ``cfg_clk`` side sees an assertion at the next edge
+       and takes a request again from the fourth ``cfg_clk`` edge after
+       ``cfg_rst_n`` rises. The core side starts no access after the edge
+       at which the register file enters reset.
+     - ``checks/reset_race.py`` (``make reset-race-ihp`` and
+       ``reset-race-asap7``), a simulation of the port's netlist with its
+       delays as ``cfg_rst_n`` falls in 1 or 2 ps steps across the request
+       edge: passes on both kits. On release 1.1's port the previous word
+       is held or the request level meets its setup window for falls 838
+       to 712 ps (IHP) and 132 to 114 ps (ASAP7) before the edge.

@@ -10,7 +10,8 @@ Ports
 =====================  =====  ==========  =====================================================
 Port                   Dir    Clock       Function
 =====================  =====  ==========  =====================================================
-``cfg_clk``            in                 register port clock, 50 MHz
+``cfg_clk``            in                 register port clock, 50 MHz, may stop while
+                                          ``cfg_req`` and ``cfg_ack`` are both low
 ``cfg_rst_n``          in                 register port reset, active low, asynchronous assertion
 ``cfg_req``            in     cfg_clk     request level (four-phase)
 ``cfg_ack``            out    cfg_clk     acknowledge level
@@ -38,6 +39,68 @@ preamble detector holds (see :doc:`spec`), and ``hold_zigbee`` while the
 Both are low while their chain is disabled in ``CTRL``.
 ``commit_ble`` and ``commit_zigbee`` are high while that chain is committed.
 
+Latencies
+---------
+
+The table counts rising edges of ``clk`` after the edge that takes the last
+``adc_valid`` of the sample named, for a branch that is not catching up.
+The samples ``s0``, ``s_lock`` and ``s_hit`` and the frame length ``N``
+are those of the specification. A branch that is catching up on its history
+reads on its own grid of one sample every 8 cycles, so its events come
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 45 10
+
+   * - Event at the port
+     - Sample
+     - Edges
+   * - ``hold_ble`` rises
+     - ``s0``, whose preamble score meets the threshold
+     - 51
+   * - ``hold_ble`` falls at the time-out
+     - ``s0 + 128``
+     - 51
+   * - ``hold_ble`` falls at a hit
+     - ``s_hit``
+     - 51
+   * - ``commit_ble`` rises at a hit
+     - ``s_hit``
+     - 52
+   * - ``commit_ble`` falls at a failed check
+     - the check sample, ``s_hit + 63``
+     - 52
+   * - ``hold_zigbee`` rises at a lock
+     - ``s_lock``
+     - 54
+   * - ``hold_zigbee`` falls at an SFD or a dropped lock
+     - the boundary sample that decides it
+     - 62
+   * - ``commit_zigbee`` rises at an SFD
+     - ``s_hit``
+     - 63
+   * - ``commit_zigbee`` falls at a failed check
+     - the check sample, ``s_hit + 128``
+     - 63
+   * - ``commit_ble`` or ``commit_zigbee`` falls at a frame's end
+     - the frame's last sample, ``s_hit + N - 1``
+     - 46
+   * - ``commit_zigbee`` falls at the end of a frame of length 0
+     - the check sample, ``s_hit + 128``
+     - 65
+   * - ``out_valid`` of a frame word
+     - the word's successor
+     - 48
+   * - ``out_valid`` of the last word of a frame that passed its check,
+       other than an 802.15.4 frame of length 0
+     - the word's own sample, ``s_hit + N - 1``
+     - 56
+
+The last word of a frame that passed its check leaves without waiting for a
+successor, 8 cycles after the word before it and 10 after the commit's
+fall.
+
 Register port
 -------------
 
@@ -57,13 +120,16 @@ read returns the value from just before it. A ``clk`` edge that comes
 within a flip-flop's setup or hold window of the ``cfg_clk`` edge may or
 may not count, so on silicon the access can come one ``clk`` edge later.
 
-Either domain can be reset while the other runs. The core never performs
-an access while its registers are in reset, and an access that it has
-performed completes with its original result whatever reset follows. An access is
-therefore performed at most once, and a read returns a value that the
-register held. For example, a read of ``BLE_AA_LO`` holding 0x1234 that
-meets a core reset returns 0x1234 or the reset value 0xBED6, and nothing
-else.
+Either domain can be reset while the other runs. Each side of the port
+reads its reset through a flop of its own clock, so the assertion, which is
+asynchronous at the pin, reaches the port's logic at the next rising edge
+of that side's clock. The core side starts no access after the first
+rising edge of ``clk`` after ``rst_n`` falls, the edge at which the register
+file also enters reset. An access that the core has started completes with
+its original result whatever reset follows. An access is therefore
+performed at most once, and a read returns a value that the register held.
+For example, a read of ``BLE_AA_LO`` holding 0x1234 that meets a core reset
+returns 0x1234 or the reset value 0xBED6, and nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -80,14 +146,21 @@ else.
        read. The reset then restores the register, so such a write is
        lost. The access is not performed again.
    * - ``cfg_rst_n`` low
-     - The port ignores ``cfg_req`` and holds ``cfg_ack`` low.
+     - From the second rising edge of ``cfg_clk`` after ``cfg_rst_n``
+       falls, the port ignores ``cfg_req`` and holds ``cfg_ack`` low. At
+       the first edge the port still runs, so it can take a request there,
+       which is then performed once or not at all. A fall close to an edge
+       may count from that edge or from the next.
    * - ``cfg_rst_n`` falls during an access
      - The access is performed once or not at all, and its acknowledge is
-       discarded. A read after the release shows whether a write took
-       effect.
+       discarded, except one that arrives at the first rising edge of
+       ``cfg_clk`` after the fall, which raises ``cfg_ack`` for that one
+       cycle. A read after the release shows whether a write took effect.
    * - ``cfg_req`` high when the port leaves reset
-     - A new access starts in the first ``cfg_clk`` cycle after the port's
-       reset synchronizer releases.
+     - A new access starts at the second rising edge of ``cfg_clk`` after
+       the port's reset synchronizer releases, which is the fourth after
+       ``cfg_rst_n`` rises. The synchronizer releases at the second edge
+       and the port's registered reset clears at the third.
 
 Registers
 ---------
@@ -103,7 +176,9 @@ Address  Name              Type  Reset   Fields
                                          [3] ``stream_sel``, [4] ``tie_zb``
 0x02     ``STATUS``        RO    0x0000  [0] committed, [1] committed chain (1 for
                                          802.15.4), [2] check passed, [3] held hit,
-                                         [4] ``hold_ble``, [5] ``hold_zigbee``
+                                         [4] ``hold_ble``, [5] ``hold_zigbee``. Bits 1
+                                         and 2 are 0 while nothing is committed. Bit 3
+                                         stays set after a pass until the commit ends.
 0x03     ``RELEASE``       WO    0x0000  a write with [0] set ends the commit; reads 0
 0x04     ``NCO0_LO``       RW    0x0000  chain 0 increment [15:0]
 0x05     ``NCO0_HI``       RW    0x0000  [7:0] chain 0 increment [23:16]; a write
@@ -136,12 +211,13 @@ the header or PHR, which the link layer reads from ``BLE_HEADER`` or
 ``ZB_PHR``. ``FAILS`` counts only checks of committed frames, so a held
 hit whose own check fails counts nowhere.
 
-``BLE_HEADER`` takes the sliced bits one by one, from bit 15 down, during
-the 64 samples after a hit, and ``ZB_PHR`` is written when the PHR's
+``BLE_HEADER`` takes the sliced bits one by one during the 64 samples
+after a hit. Each sliced bit enters at bit 15 and shifts the others down
+one place. A hit does not clear it. ``ZB_PHR`` is written when the PHR's
 second symbol is decoded. Both are complete once the check is decided, and
-they keep their values until the branch's next hit (at least 160 samples
-later for BLE) or until the chain is enabled again, which clears them. So
-the link layer reads them once
+they keep their values until the branch takes in its next header or PHR
+(at least 160 samples later for BLE) or until the chain is enabled again,
+which clears them. So the link layer reads them once
 ``STATUS`` shows the check passed, or right after a commit whose check had
 already passed (a held BLE hit).
 
@@ -156,7 +232,8 @@ When a write meets the running design
      - Outcome
    * - ``CTRL`` enable from 1 to 0
      - The chain stops taking samples from the next cycle. If it is
-       committed, the commit drops with no check. Its hold line
+       committed, the commit drops with no check. As after a ``RELEASE``, a
+       held hit is dropped and the loser restarts. Its hold line
        (``hold_ble`` for chain 0, ``hold_zigbee`` for chain 1) falls:
        ``agc_ctrl`` shows it low from the third rising edge of ``clk``
        after the core performs the write. If the branch is still working
@@ -169,14 +246,16 @@ When a write meets the running design
        ``STATUS`` reads the hold low once ``agc_ctrl`` shows it low.
        The hold then stays low while the chain is disabled, whatever
        samples are still in the chain, and the 802.15.4 branch drops its
-       lock.
+       lock. A hit from a sample that was still in the chain at the
+       disable is dropped, or commits and drops with the disable. Which of
+       the two happens is free.
    * - ``CTRL`` enable from 0 to 1
      - The chain restarts: the phase is 0, the increment is the registers'
-       value, and filter, history and branch start empty. The restart takes
-       8 cycles, and the chain takes samples from the first ADC valid after
-       it. The chain's hold line is low when the restart starts, since the
-       disable dropped it, and stays low until the branch sees a preamble
-       in the samples after the restart.
+       value, and filter, history and branch start empty. The chain takes
+       ADC valids from the eighth rising edge of ``clk`` after the edge that
+       performs the write. The chain's hold line is low when the restart
+       starts, since the disable dropped it, and stays low until the branch
+       sees a preamble in the samples after the restart.
    * - ``NCOc_HI``
      - Takes effect at the chain's next sample, as the specification gives
        it.
@@ -194,6 +273,8 @@ When a write meets the running design
      - The stream switches at the next sample. A commit is still made and
        signalled on ``agc_ctrl``.
 
-A write and a hit in the same cycle are both taken: the register changes,
-and the hit is judged with the old value. A read of ``STATUS`` or of a
-counter gives the value before any event of the same cycle.
+A write performed less than 64 cycles after the last ``adc_valid`` of a
+live sample may or may not apply to that sample. Later samples use the new
+value. A write and a hit in the same cycle are both taken: the register
+changes, and the hit is judged with the old value. A read of ``STATUS`` or
+of a counter gives the value before any event of the same cycle.

@@ -83,10 +83,12 @@ Rotation table
 rotations. The 17 angles ``2 pi k / 128`` for ``k = 0 .. 16`` cover
 ``[0, pi/4]``. For a radius ``R`` each angle takes the nearest integer point
 ``(round(R cos a), round(R sin a))``, and the kernel error is the largest of
-``sqrt((C - R cos a)^2 + (S - R sin a)^2) / R`` over the 17 angles. The
-model searches ``R`` over every value at which some coordinate's rounding
-changes, up to the largest ``R`` whose points all fit 11 bits, and keeps the
-``R`` with the smallest kernel error. The other 111 entries follow by
+``sqrt((C - R cos a)^2 + (S - R sin a)^2) / R`` over the 17 angles.
+Between neighbouring values of ``R`` at which some coordinate's rounding
+changes, every angle keeps its point, and the model minimizes the kernel
+error over ``R`` inside each such interval, up to the largest ``R`` whose
+points all fit 11 bits, and keeps the best. This gives ``R = 1001.1439``
+with a kernel error of 4.68e-4. The other 111 entries follow by
 symmetry: for ``k`` in ``17 .. 32`` the pair of ``32 - k`` is swapped, and
 each further quadrant rotates the first by 90 degrees
 (``C[k + 32] = -S[k]``, ``S[k + 32] = C[k]``). The table, ``R`` and the
@@ -272,17 +274,19 @@ Arbiter
 -------
 
 The arbiter commits the output stream to the first hit made while nothing is
-committed. Two hits that the arbiter sees in the same cycle go to the chain
-that ``CTRL.tie_zb`` names (0 for BLE). A commit sets ``commit_ble`` or
+committed. ``CTRL.tie_zb`` decides between hits that reach the arbiter in
+the same cycle (0 for BLE). The 802.15.4 branch reports a hit 11 cycles
+after the BLE branch reports one from a sample with the same last ADC
+valid, so hits on one ADC sample go to BLE. A commit sets ``commit_ble`` or
 ``commit_zigbee`` on ``agc_ctrl`` at most 4 core cycles after the branch's
 hit flop rises.
 
 While a commit waits for its check, the other branch (the loser) keeps
 running until the winner's check is due within ``HISTORY_DEPTH - 8``
 samples. It then stops, and its state and read position are held. The stop
-point is counted in ADC samples: the loser takes a decimated sample only
-while that sample's ADC index is below the check sample's ADC index less
-``4 (HISTORY_DEPTH - 8)``. It is the loser's read position that counts, so
+point is counted in ADC samples. The loser takes a decimated sample only
+while that sample's ADC index is at most the check sample's ADC index less
+``4 (HISTORY_DEPTH - 7)``. It is the loser's read position that counts, so
 a loser that is still catching up from an earlier check goes on reading at
 one sample every 8 cycles until it reaches the stop point, and it is never
 stopped with more unread samples than the stop point allows. A BLE branch
@@ -329,20 +333,22 @@ loses no frame bits. With ``HISTORY_DEPTH`` 64 a BLE hit held under an
 802.15.4 hit held under a BLE check always commits.
 
 For example, an 802.15.4 frame commits at its SFD, sample ``S``, and its
-PHR check fails after ``S + 128``, when ``W`` is ``S + 129``. A BLE hit at
-``S + 5`` was held, and the BLE branch read on up to sample ``S + 71``, so
-its header was checked at ``S + 68``. It commits with ``skip`` 62, and the stream
-carries samples ``S + 67`` onwards with phases 62, 63, 0, 1 and so on.
+PHR check on sample ``S + 128`` fails. With the chains aligned, ``W`` is
+``S + 129``. A BLE hit at ``S + 5`` was held, and the BLE branch read on up
+to sample ``S + 71``, so its header was checked at ``S + 68``. It commits
+with ``skip`` 62, and the stream carries samples ``S + 67`` onwards with
+phases 62, 63, 0, 1 and so on.
 
 A hit made while a commit stands, other than the loser's held hit, is
-dropped. When both branches hit within a few cycles of each other, but not
-in the same cycle, which one commits depends on the cycle timing and is free.
+dropped. Of two hits that reach the arbiter in different cycles, the first
+commits.
 
 A check from a branch that is not committed is ignored, except the held
-hit's own check. After a pass the
-loser stays stopped until the commit ends, and restarts from the first
-sample written after the end. Its hold output keeps its value while it is
-stopped.
+hit's own check. After a pass the loser stays stopped until the commit
+ends. The loser restarts from its first sample whose last ADC valid comes
+after that of the frame's last sample, or, for a frame that ends at its own
+check, at least 3 ADC samples after that of the check sample. Its hold
+output keeps its value while it is stopped.
 
 Frame length from the hit sample: ``N = 64 + 32 (length + 3)`` for BLE (the
 header, the PDU and the CRC at 32 samples a byte), and
@@ -362,24 +368,31 @@ each::
 
 The samples ``s_hit + skip .. s_hit + K - 1`` are always sent, with ``K =
 64`` for BLE and ``K = 128`` for 802.15.4, and the rest only after the check
-has passed, up to ``s_hit + N - 1``. A sample that is older than the writer goes
-out at one sample every 8 cycles, so ``out_valid`` pulses are at least 8
-cycles apart, and at most 32 apart once the stream is live with
-``adc_valid`` every 8 cycles. When a ``RELEASE`` write ends a commit, the
-last sample sent is free.
+has passed, up to ``s_hit + N - 1``. For 802.15.4 the last word, sample
+``s_hit + N - 1``, is one before the boundary sample of the last payload
+symbol, which therefore arrives with 63 of its 64 samples. A sample that is
+older than the writer goes out at one sample every 8 cycles, so
+``out_valid`` pulses are at least 8 cycles apart, and at most 32 apart once
+the stream is live with ``adc_valid`` every 8 cycles. When a ``RELEASE``
+write or a disable ends a commit, the last sample sent is free.
+
+The committed stream runs one sample behind the chain's writer, so sample
+``s`` goes out once sample ``s + 1`` has been written. The sample after the
+802.15.4 PHR then leaves no later than a live sample would, although it
+waits for the check. The lag is waived for the last sample of a frame that
+passed its check (``s_hit + N - 1``), which leaves without waiting for a
+successor, and for every sample once a failed check, a ``RELEASE`` write or
+a disable has ended the commit.
 
 With ``CTRL.stream_en`` set, the stream carries every sample of the chain
 that ``CTRL.stream_sel`` names, with ``protocol = 0`` and ``phase = s mod
 64``, and commits are signalled on ``agc_ctrl`` only. A commit's samples that
-were written before the switch still go out as frame words, the stream
-carries the samples written after it, and the commit keeps advancing without
-output while the stream holds the output. When ``stream_en`` falls, the
-commit goes on from the first sample written after the last stream word.
-
-The committed stream runs one sample behind the chain's writer: sample ``s``
-goes out once sample ``s + 1`` has been written, or once the commit has
-ended, which includes a failed check. The sample after the 802.15.4 PHR then leaves no later than a live
-sample would, although it waits for the check.
+were written before the switch still go out as frame words. The last of
+them leaves at the switch without waiting for its successor. The stream
+then carries the samples written after the switch, and the commit keeps
+advancing without output while the stream holds the output. When
+``stream_en`` falls, the commit goes on from the first sample written after
+the write that clears it.
 
 Resets
 ------
@@ -389,16 +402,23 @@ domain. Each has its own synchronizer with asynchronous assertion and release
 after two edges of its clock. A reset must be held for at least 8 cycles of
 its clock to clear every level of clock gating. After a core reset every
 register holds its reset value, both chains restart, and nothing is
-committed. A reset of one domain alone leaves the other running. What the
-register port does across resets is given in :doc:`interface`.
+committed. The chains take ADC valids from the third rising edge of
+``clk`` after ``rst_n`` rises. A reset of one domain alone leaves the other
+running. What the register port does across resets is given in
+:doc:`interface`.
 
 The core reset does not clear the core side of the register port, which is
 its request synchronizer, its acknowledge and the read data. An access that
 the core has performed therefore completes with its original result across
 a core reset, and its acknowledge falls only after the request has fallen.
-These flops have no reset of their own. After power-up they settle once
-``cfg_rst_n`` has cleared the request and ``clk`` has run for four cycles,
-so both resets must be applied at power-up with both clocks running.
+These flops have no reset of their own, and they settle only once
+``cfg_rst_n`` has cleared the request level at a ``cfg_clk`` edge. Both
+resets must therefore be applied at power-up with both clocks running. At
+power-up, ``rst_n`` stays low until ``cfg_rst_n`` has been low at two
+rising edges of ``cfg_clk`` and ``clk`` has run 4 more cycles. Otherwise a
+core that leaves reset first, from a power-up state with the request level
+high and the acknowledge low, performs the held word's power-up address and
+data (for example a write of 0x0000 to ``CTRL``).
 
 Clock gating and isolation
 --------------------------

@@ -29,11 +29,11 @@ view_libs_asap7 = $(sort $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA 
 view_committed = views/$(1)/landfall_mpl.lef $(foreach corner,$(view_$(call view_kit,$(1))_corners),views/$(1)/landfall_mpl_$(corner).lib) \
   $(foreach mode,$(view_modes),views/$(1)/landfall_mpl_$(mode).sdc)
 
-# Levels: the base layouts of release 1.0 and the ECO layouts of release 1.1
-view_levels := ihp asap7 ihp-eco1 asap7-eco1
+# Levels: one final layout of each kit
+view_levels := ihp asap7
 view_kit = $(firstword $(subst -, ,$(1)))
-view_results = $(if $(findstring -eco1,$(1)),$(call eco_results,$(call view_kit,$(1))),$(call flow_results,$(1)))
-view_layout = $(if $(findstring -eco1,$(1)),eco-$(call view_kit,$(1)),flow-$(1)-final)
+view_results = $(call flow_results,$(1))
+view_layout = flow-$(1)-final
 
 view_env = VIEW_DB=$(call view_results,$(1))/6_final.odb VIEW_OUT=$(VIEW_BUILD)/$(1) VIEW_TARGET=views-$(1)
 view_run = openroad -exit -no_init -threads 1 flow/scripts/$(1).tcl > $(2) 2>&1 || (tail -20 $(2); false)

@@ -64,6 +64,12 @@ IN_STREAM_LAG = 17
 HELD_AGE_LIMIT_LAG = CHECK_OFFSET[ZIGBEE] - (HISTORY_DEPTH - 2)
 ZB_PREAMBLE_SAMPLES = 8 * 256
 
+# Chain 0's lead over chain 1 in ADC samples, and the BLE hit's lag behind the 802.15.4 SFD in each chain's own
+# samples. When chain 1 leads by 2, the loser's chain has written SFD + 128 samples as the check sample is taken,
+# so a lag of 5 skips 61. When chain 0 leads by 3, it has written SFD + 129, and a lag of 3 skips 64.
+OFFSET_SCENES = [(-2, 5), (3, 3)]
+OFFSET_SCENE_SAMPLES = 4400
+
 # amplitude, carrier offset, threshold above the peak
 BLE_EDGE_FRAMES = [
     (12, -60e3, 0), (16, 40e3, 0), (20, 0.0, 1), (25, -20e3, 0), (35, 80e3, 0),
@@ -574,6 +580,55 @@ def replay_skip():
     return builder.case()
 
 
+def offset_chains(builder, at, offset):
+    """Restart both chains ahead of ADC sample at, one of them offset ADC samples before the other: chain 0 when
+    offset is positive."""
+    builder.write(at, reg.CTRL, 0x0000)
+    builder.write(at, reg.CTRL, 0x0001 if offset > 0 else 0x0002)
+    builder.write(at + abs(offset), reg.CTRL, ENABLE)
+
+
+def replay_offset():
+    """BLE hits held under 802.15.4 checks that fail, with the chains off each other's decimation grid, so the
+    loser writes its next sample between the winner's check sample and the failure. Each scene restarts both
+    chains as OFFSET_SCENES gives. The last hit skips exactly its header and commits."""
+
+    def make(shifts):
+        builder = Builder(8800, 142, setup())
+        for scene, ((offset, lag), shift) in enumerate(zip(OFFSET_SCENES, shifts)):
+            at = OFFSET_SCENE_SAMPLES * scene
+            offset_chains(builder, at, offset)
+            zigbee_start = at + 200
+            builder.zigbee(zigbee_start, b"", length=2)
+            builder.ble(zigbee_start + 2560 + 4 * lag - 656 + shift, payload=ble_payload(6, 80 + scene))
+        return builder
+
+    # Frames and chain numbers restart in each scene, so hits are taken in the order they come
+    shifts = [0] * len(OFFSET_SCENES)
+    for _ in range(6):
+        builder = make(shifts)
+        result = Listener().run(*builder.case())
+        ble_hits = [event[3] for event in result.events if event[2] == "held" and event[1] == BLE]
+        zigbee_hits = [frame.hit for frame in result.frames if frame.chain == ZIGBEE]
+        assert len(ble_hits) == len(zigbee_hits) == len(OFFSET_SCENES)
+        errors = [lag - (ble - zigbee) for ble, zigbee, (_, lag) in zip(ble_hits, zigbee_hits, OFFSET_SCENES)]
+        if not any(errors):
+            return builder.case()
+        shifts = [shift + 4 * error for shift, error in zip(shifts, errors)]
+    raise AssertionError(f"BLE hits {ble_hits} for 802.15.4 hits {zigbee_hits}")
+
+
+def frame_ends():
+    """A BLE frame of 2 bytes and an 802.15.4 frame of 2 bytes that pass their checks. The converter stops right
+    after the sample that completes each frame's last decimated sample, and restarts after a gap."""
+    builder = Builder(6400, 141, setup(extra=[(reg.ZB_LEN, 0x7F00)]))
+    end = builder.ble(200, payload=ble_payload(2, 76))
+    builder.zigbee(end + 200, zb_payload(2, 77))
+    for frame in Listener().run(*builder.case()).frames:
+        builder.drain(int(frame.epoch.write_adc[frame.last]) + 1)
+    return builder.case()
+
+
 def zigbee_no_sfd():
     """An 802.15.4 preamble of zeros that runs past the twelfth boundary after its lock, then a frame 23 samples
     off its symbol phase."""
@@ -756,6 +811,8 @@ CASE_BUILDERS = {
     "disable_ble": disable_ble,
     "disable_zigbee": disable_zigbee,
     "disable_catch_up": disable_catch_up,
+    "replay_offset": replay_offset,
+    "frame_ends": frame_ends,
 }
 
 EXPECTED_COMMITS = {
@@ -787,6 +844,8 @@ EXPECTED_COMMITS = {
     "disable_ble": [2, 1],
     "disable_zigbee": [1, 2],
     "disable_catch_up": [2],
+    "replay_offset": [2, 1, 2, 1],
+    "frame_ends": [1, 2],
 }
 
 # model notes that a case means to raise
@@ -800,10 +859,12 @@ AGC_HOLD = {"hold_ble": 2, "hold_zigbee": 3}
 FINAL_REGISTERS = ["FRAME_SKIP", "BLE_HEADER", "ZB_PHR"]
 
 # final register values that follow from the frames sent: the held BLE hit, 5 samples after the SFD, skips 62
-# samples, and the last BLE headers are type 0 or 7, length 6
+# samples, the last held hit off the grid skips 64, and the last BLE headers are type 0 or 7, length 6 or 2
 EXPECTED_REGISTERS = {
     "replay_late": {"FRAME_SKIP": 62, "BLE_HEADER": 0x0600},
     "replay_skip": {"FRAME_SKIP": 0, "BLE_HEADER": 0x0607},
+    "replay_offset": {"FRAME_SKIP": 64, "BLE_HEADER": 0x0600},
+    "frame_ends": {"FRAME_SKIP": 0, "BLE_HEADER": 0x0200, "ZB_PHR": 0x02},
 }
 
 
@@ -853,6 +914,24 @@ def write_case(directory, name, adc, writes, result):
     (directory / f"{name}.frames.hex").write_text("\n".join(lines) + "\n")
     lines = [f"{address:02X}{value:04X}" for address, value in result.final] + ["FFFFFF"]
     (directory / f"{name}.final.hex").write_text("\n".join(lines) + "\n")
+
+    # Commit and word index of the last word of each frame that passed its check
+    lines = [f"{commit:04X}{index:06X}" for commit, index in last_words(result)] + ["FFFFFF"]
+    (directory / f"{name}.ends.hex").write_text("\n".join(lines) + "\n")
+
+
+def last_words(result):
+    """Commit number and index in the output stream of the last word of each frame that passed its check. A frame
+    whose last sample came under stream mode sent no last word and has no entry."""
+    ends = []
+    for commit, frame in enumerate(result.frames):
+        # An 802.15.4 frame of length 0 keeps its commit until the check after sample hit + 128, so its last word
+        # leaves before the commit falls
+        if frame.chain == ZIGBEE and frame.length == 0:
+            continue
+        if frame.passed and frame.sent == frame.last:
+            ends.append((commit, frame.word))
+    return ends
 
 
 def build(name, history_depth=64):

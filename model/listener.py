@@ -50,6 +50,9 @@ class Frame:
     passed: bool = None
     length: int = None
     skip: int = 0
+    # sample behind the frame's latest word on the stream, and that word's index
+    sent: int = None
+    word: int = None
 
 
 class Port:
@@ -406,6 +409,8 @@ class Listener:
         if age >= self.depth:
             self.notes.append(f"slot {self.slot}: stream sample {s} is {age} samples old")
         if not self.registers.stream_en:
+            frame.sent = s
+            frame.word = len(self.words)
             self.words.append(self._word(frame.epoch, s, (s - frame.hit) % 64, PROTOCOL[frame.chain]))
         self.queue[0][1] = s + 1
 

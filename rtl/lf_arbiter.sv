@@ -54,6 +54,10 @@ module lf_arbiter #(
   localparam logic [15:0] KEEP_BLE = 16'(DEPTH - 2 + 64);
   localparam logic [15:0] KEEP_ZIGBEE = 16'(DEPTH - 2 + 128);
 
+  // Winner's check sample: the last of the BLE header, or the 802.15.4 PHR
+  localparam logic [15:0] CHECK_BLE = 16'd63;
+  localparam logic [15:0] CHECK_ZIGBEE = 16'd128;
+
   (* keep *) logic rst_local;
 
   logic        committed;
@@ -69,6 +73,7 @@ module lf_arbiter #(
   logic        margin_valid;
   logic        held_seen;
   logic        held_age_valid;
+  logic        check_taken;
   logic        frame_due;
   logic [1:0]  restart_wait;
   logic [1:0]  restart_settle;
@@ -81,6 +86,8 @@ module lf_arbiter #(
   logic [15:0] winner_writer;
   logic [15:0] loser_writer;
   logic [15:0] loser_next;
+  logic [15:0] loser_written;
+  logic [15:0] check_seq;
   logic [16:0] margin;
   logic [15:0] held_age;
   logic [15:0] held_oldest;
@@ -92,6 +99,7 @@ module lf_arbiter #(
   logic        oldest_clk;
   logic        length_clk;
   logic        track_clk;
+  logic        written_clk;
   logic [1:0]  position_clk;
 
   logic        loser;
@@ -113,6 +121,7 @@ module lf_arbiter #(
   logic        held_fail;
   logic        held_pass;
   logic        held_decided;
+  logic        check_take;
   logic [7:0]  take_skip;
   logic        length_chain;
   logic        switch_to_loser;
@@ -168,10 +177,17 @@ module lf_arbiter #(
   assign held_pass    = held_verdict & check_pass[loser];
   assign held_decided = held_passed | held_pass;
 
+  // Winner's check sample
+  // A held hit's skipped samples count from the loser's writes at the moment
+  // the winner's branch takes its check sample. The verdict comes 20 to 30
+  // cycles later, and a loser sample written in between must not count.
+  assign check_take = writers_valid & smp_valid[winner] & (smp_seq[winner] == check_seq);
+
   // Held hit, including one made in this cycle
   // The stream starts at the held sample or, if that is gone, at the sample
-  // DEPTH - 2 behind the writer seen two cycles ago. One more write can fall
-  // before the stream reads it, and it still survives that.
+  // DEPTH - 2 behind the loser's write count at the winner's check sample.
+  // One more write can fall before the stream reads it, and it still
+  // survives that.
   assign held_now     = (held_valid | hit_live[loser]) & chain_enable[loser] & ~held_fail;
   assign held_now_seq = held_valid ? held_sample : hit_seq[loser];
   assign held_fresh   = ~(held_valid & held_age_valid & (held_age > OLDEST_DISTANCE));
@@ -251,6 +267,7 @@ module lf_arbiter #(
       margin_valid   <= 1'b0;
       held_seen      <= 1'b0;
       held_age_valid <= 1'b0;
+      check_taken    <= 1'b0;
       frame_due      <= 1'b0;
       br_stop        <= 2'b00;
       br_restart     <= 2'b00;
@@ -272,6 +289,7 @@ module lf_arbiter #(
       margin_valid   <= age_valid & committed & ~take_commit;
       held_seen      <= held_valid & held_valid_next & ~take_commit;
       held_age_valid <= held_seen & held_valid & held_valid_next & ~take_commit;
+      check_taken    <= continuing & (check_taken | check_take);
       frame_due      <= continuing & passed & age_valid & (age >= {1'b0, frame_length});
       br_stop        <= {2{committed & (stop_latched | passed)}} & {loser, winner};
       br_restart     <= br_restart_next;
@@ -365,7 +383,20 @@ module lf_arbiter #(
     age           <= winner_writer - hit_sample;
     lag           <= loser_writer - loser_next;
     margin        <= {1'b0, age} - {1'b0, lag};
-    held_age      <= loser_writer - held_sample;
+    held_age      <= loser_written - held_sample;
+    check_seq     <= hit_sample + (winner ? CHECK_ZIGBEE : CHECK_BLE);
+  end
+
+  // Loser's writes up to the winner's check sample
+  lf_clock_gate written_gate (
+    .clk     (clk),
+    .enable  (committed & ~check_taken),
+    .test_en (scan_en),
+    .gclk    (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    loser_written <= wr_seq[loser];
   end
 
   // Oldest sample for a held hit's stream
@@ -379,7 +410,7 @@ module lf_arbiter #(
   );
 
   always_ff @(posedge oldest_clk) begin
-    held_oldest <= loser_writer - OLDEST_DISTANCE;
+    held_oldest <= loser_written - OLDEST_DISTANCE;
   end
 
   // Next sample that each branch will take

@@ -7,6 +7,7 @@ module lf_ble_branch (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        enable,
   input  logic        smp_valid,
   input  logic [11:0] smp_i,
   input  logic [11:0] smp_q,
@@ -53,6 +54,7 @@ module lf_ble_branch (
   logic [7:0]  fill_now;
   logic [6:0]  hold_age;
   logic        hold_now;
+  logic        hold_drop;
   logic        window_full;
   logic        preamble_full;
   logic        sync_hit;
@@ -69,7 +71,11 @@ module lf_ble_branch (
       stage_valid <= {stage_valid[5:1], smp_valid};
   end
 
-  assign busy_next = smp_valid | (|stage_valid);
+  // A disabled chain takes no samples, so its hold is dropped on a clock edge
+  // of its own, which the wake-up asks for.
+  assign hold_drop = hold & ~enable;
+
+  assign busy_next = smp_valid | (|stage_valid) | hold_drop;
 
   // sample registers
   // Samples arrive at least 8 cycles apart, so the decision stage still reads its own sample's
@@ -132,24 +138,30 @@ module lf_ble_branch (
 
   lf_clock_gate decision_gate (
     .clk     (clk),
-    .enable  (stage_valid[6] | rst_local),
+    .enable  (stage_valid[6] | rst_local | hold_drop),
     .test_en (scan_en),
     .gclk    (decision_clk)
   );
 
   // A hit empties the window and the preamble detector, and takes hold down.
+  // While the chain is disabled hold stays low, for samples still in the
+  // pipeline too. The window counts samples only, not the edge that drops
+  // hold; hold_age may count that edge, since hold rises again only with a
+  // preamble, which clears it.
   always_ff @(posedge decision_clk) begin
     if (rst_local) begin
       fill <= '0;
       hold <= 1'b0;
     end else begin
-      if (sync_hit)
-        fill <= '0;
-      else if (fill_now == 8'(WINDOW))
-        fill <= fill_now;
-      else
-        fill <= fill_now + 8'd1;
-      hold <= ~sync_hit & (preamble_seen | (hold_now & (hold_age != 7'(HOLD_SAMPLES - 1))));
+      if (stage_valid[6]) begin
+        if (sync_hit)
+          fill <= '0;
+        else if (fill_now == 8'(WINDOW))
+          fill <= fill_now;
+        else
+          fill <= fill_now + 8'd1;
+      end
+      hold <= enable & ~sync_hit & (preamble_seen | (hold_now & (hold_age != 7'(HOLD_SAMPLES - 1))));
     end
     hold_age <= preamble_seen ? '0 : hold_age + 7'd1;
   end

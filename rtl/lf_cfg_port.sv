@@ -24,6 +24,8 @@ module lf_cfg_port (
   output logic        core_busy_next
 );
 
+  logic cfg_rst_local;
+  logic rst_local;
   logic req_level;
   logic ack_level;
   logic ack_sync;
@@ -33,12 +35,25 @@ module lf_cfg_port (
   logic hold_clk;
   logic rdata_clk;
 
+  // Local resets
+  // Both resets assert asynchronously. Each side reads its reset through a
+  // flop of its own clock, so the hold gate and the request level, or the
+  // core's access and its wake-up, never see different reset values at one
+  // edge.
+  always_ff @(posedge cfg_clk) begin
+    cfg_rst_local <= cfg_rst;
+  end
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // Request start and read data capture
-  assign start   = cfg_req & ~req_level & ~cfg_ack & ~ack_sync & ~cfg_rst;
+  assign start   = cfg_req & ~req_level & ~cfg_ack & ~ack_sync & ~cfg_rst_local;
   assign capture = req_level & ack_sync & ~acc_we;
 
   // Held request word
-  // The gate opens only on a start, not on cfg_rst, because the core may
+  // The gate opens only on a start, not on a reset, because the core may
   // still be reading the word during a cfg_clk reset.
   lf_clock_gate hold_gate (
     .clk     (cfg_clk),
@@ -58,7 +73,7 @@ module lf_cfg_port (
   // serves one request twice. cfg_ack then waits for both cfg_req and the
   // acknowledge level to fall.
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+    if (cfg_rst_local) begin
       req_level <= 1'b0;
       cfg_ack   <= 1'b0;
     end else begin
@@ -69,7 +84,7 @@ module lf_cfg_port (
 
   lf_sync #(.WIDTH(1)) ack_synchronizer (
     .clk (cfg_clk),
-    .rst (cfg_rst),
+    .rst (cfg_rst_local),
     .d   (ack_level),
     .q   (ack_sync)
   );
@@ -97,7 +112,7 @@ module lf_cfg_port (
     .q   (req_sync)
   );
 
-  assign core_busy_next = req_sync & ~ack_level & ~acc_valid & ~rst;
+  assign core_busy_next = req_sync & ~ack_level & ~acc_valid & ~rst_local;
 
   always_ff @(posedge clk) begin
     acc_valid <= core_busy_next;

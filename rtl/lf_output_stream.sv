@@ -72,6 +72,7 @@ module lf_output_stream (
   logic        data_ready;
   logic [15:0] current_seq_ahead;
   logic        current_written;
+  logic        current_last;
   logic        stream_flush;
   logic [2:0]  gap;
   logic [2:0]  silent_pace;
@@ -153,18 +154,21 @@ module lf_output_stream (
   // Sending from the current context
   // A committed stream runs one sample behind the writer, so a sample that
   // waits for its check (the first after an 802.15.4 PHR) goes out no later
-  // than live samples do. The lag is waived once the commit has ended, while
-  // the continuous stream holds the output, and while a switch to it sends
-  // the frame's last written sample first.
+  // than live samples do. The lag is waived once the commit has ended, for
+  // the last sample of a frame that passed its check, while the continuous
+  // stream holds the output, and while a switch to it sends the frame's last
+  // written sample first.
   assign current_written = current_active
                          & (current_count != current_limit)
                          & (current_seq != wr_seq[current_chain])
                          & ~(current_ended & (current_seq == current_end))
                          & ~chain_reset[current_chain];
   assign current_seq_ahead = current_seq + 16'd1;
+  assign current_last      = current_decided & (current_count + 15'd1 == current_limit);
   assign stream_flush      = stream_en & ~stream_mode & current_written;
   assign current_can_send  = current_written
-                           & (current_ended | stream_mode | stream_flush | (current_seq_ahead != wr_seq[current_chain]));
+                           & (current_ended | current_last | stream_mode | stream_flush
+                              | (current_seq_ahead != wr_seq[current_chain]));
 
   assign request_free   = ~outstanding & ~data_ready;
   assign commit_issue   = ~stream_mode & current_can_send & request_free;

@@ -8,6 +8,7 @@ module lf_zigbee_branch (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        enable,
   input  logic        smp_valid,
   // verilator lint_off UNUSEDSIGNAL
   // The quantizer keeps bits 11 to 7 of each rail.
@@ -59,6 +60,7 @@ module lf_zigbee_branch (
   logic rst_local;
   logic flush;
   logic locked;
+  logic hold_drop;
   logic [5:0] lock_phase;
 
   // Local reset
@@ -343,7 +345,7 @@ module lf_zigbee_branch (
       hit            <= 1'b0;
       check_done     <= 1'b0;
     end else begin
-      state <= state_next;
+      state <= (state_next[2] & ~enable) ? SEARCH : state_next;
       if (lock_found) begin
         boundary_count <= 4'd0;
       end else if (symbol_valid & state[2]) begin
@@ -354,7 +356,11 @@ module lf_zigbee_branch (
     end
   end
 
+  // A disabled chain drops its lock, and takes none from samples still in the
+  // pipeline, so hold stays low until the chain is enabled again. With no
+  // samples the drop needs an edge of its own, which the wake-up asks for.
   assign hold = state[2];
+  assign hold_drop = state[2] & ~enable;
 
   // Lock phase
   logic lock_clk;
@@ -427,6 +433,6 @@ module lf_zigbee_branch (
   // Wake-up
   assign busy_next = skid_full_next | (line_count_next != 4'd0) | (shift & ~flush) | (sfd_found & ~flush)
                      | (phr_high_found & ~flush) | correlator_busy_next
-                     | accumulator_busy_next | despreader_busy_next;
+                     | accumulator_busy_next | despreader_busy_next | hold_drop;
 
 endmodule

@@ -33,6 +33,39 @@ module landfall_tb;
 
   localparam int HOLD_EDGES_MAX = 4096;
 
+  // The last word of a frame that passed its check leaves this close to the commit's fall, either way. A word
+  // that waits for its chain's next sample comes at least 32 cycles late, even with the converter running.
+  localparam int LAST_WORD_LATE_CYCLES = 16;
+  localparam int LAST_WORD_EARLY_CYCLES = 4;
+
+  // How a case makes a timed write, in the top digit of its slot
+  localparam int WRITE_PLAIN = 0;
+  localparam int WRITE_ON_RISE = 1;
+  localparam int WRITE_IN_FLIGHT = 2;
+  localparam int WRITE_IN_STREAM = 3;
+
+  // The core performs an access at the fourth clk edge after the cfg_clk edge that takes it. A disabled
+  // chain's hold line is low on agc_ctrl from the third edge after that, or from the second while its
+  // branch still works on earlier samples. A branch can work for up to about 8 HISTORY_DEPTH cycles after
+  // the last ADC sample, so a write is held to the third edge only when it is idle, with no sample in the
+  // IDLE_WINDOW_CYCLES before it. A busy one may take either edge.
+  localparam int ACCESS_EDGE = 4;
+  localparam int HOLD_DROP_EDGE = 7;
+  localparam int HOLD_DROP_EDGE_BUSY = 6;
+  localparam int HISTORY_DEPTH = 64;
+  localparam int IDLE_WINDOW_CYCLES = 8 * HISTORY_DEPTH + 128;
+
+  // Least clearance between a timed request's cfg_clk edge and any clk rise
+  localparam real EDGE_GUARD_NS = 0.3;
+
+  // Empty cycles ahead of the sample that an in-flight disable catches in the chain
+  localparam int IN_FLIGHT_QUIET_CYCLES = 128;
+
+  // Cycles from the sample ahead of an in-stream disable to the edge that performs it. A branch works on a
+  // decimated sample from 43 to 50 cycles after the ADC sample that completes it (to 52 on the 802.15.4
+  // branch), so the disable meets it there.
+  localparam int IN_STREAM_CYCLES = 47;
+
   // Register map
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h01;
@@ -139,7 +172,9 @@ module landfall_tb;
   logic [31:0] agc_mem [0:HOLD_EDGES_MAX-1];
   logic [23:0] final_mem [0:15];
   logic [7:0]  first_phase_mem [0:COMMITS_MAX-1];
+  logic [39:0] last_word_mem [0:COMMITS_MAX-1];
   int final_count = 0;
+  int last_word_count = 0;
   int hold_edge_slot [2][0:HOLD_EDGES_MAX-1];
   bit hold_edge_value [2][0:HOLD_EDGES_MAX-1];
   int hold_edge_count [2];
@@ -172,6 +207,7 @@ module landfall_tb;
     require_file(case_path(name, "agc"));
     require_file(case_path(name, "final"));
     require_file(case_path(name, "frames"));
+    require_file(case_path(name, "ends"));
 
     // Unloaded entries keep a value that no file holds
     for (int n = 0; n < ADC_SLOTS_MAX; n++) begin
@@ -202,6 +238,11 @@ module landfall_tb;
     $readmemh(case_path(name, "agc"), agc_mem);
     $readmemh(case_path(name, "final"), final_mem);
     $readmemh(case_path(name, "frames"), first_phase_mem);
+
+    for (int n = 0; n < COMMITS_MAX; n++) begin
+      last_word_mem[n] = '1;
+    end
+    $readmemh(case_path(name, "ends"), last_word_mem);
 
     // ADC slots
     adc_count = 0;
@@ -243,8 +284,12 @@ module landfall_tb;
     // Register writes, ended by FFFFFF. A write with a slot number goes in ahead of that slot's sample.
     write_count = 0;
     while (write_count < WRITES_MAX && write_mem[write_count] != 48'h00_0000_FF_FFFF) begin
-      if (write_count > 0 && write_mem[write_count][47:24] < write_mem[write_count - 1][47:24]) begin
+      if (write_count > 0 && write_slot(write_count) < write_slot(write_count - 1)) begin
         fail($sformatf("case %s: register write %0d is out of slot order", name, write_count));
+      end
+      if (write_mode(write_count) > WRITE_IN_STREAM
+          || (write_mode(write_count) != WRITE_PLAIN && write_mem[write_count][23:16] != ADDR_CTRL)) begin
+        fail($sformatf("case %s: register write %0d holds %h", name, write_count, write_mem[write_count]));
       end
       write_count++;
     end
@@ -279,6 +324,19 @@ module landfall_tb;
       if (first_phase_mem[n] > 8'd63) begin
         fail($sformatf("case %s: no first phase for commit %0d", name, n));
       end
+    end
+
+    // Last words of the frames that passed their check, ended by FFFFFF: commit, word index
+    last_word_count = 0;
+    while (last_word_count < COMMITS_MAX && last_word_mem[last_word_count][23:0] != 24'hFF_FFFF) begin
+      if (last_word_commit(last_word_count) >= commit_count || last_word_word(last_word_count) >= out_count
+          || (last_word_count > 0 && last_word_commit(last_word_count) <= last_word_commit(last_word_count - 1))) begin
+        fail($sformatf("case %s: last word entry %0d holds %h", name, last_word_count, last_word_mem[last_word_count]));
+      end
+      last_word_count++;
+    end
+    if (last_word_count == COMMITS_MAX || last_word_mem[last_word_count] !== 40'h00_00FF_FFFF) begin
+      fail($sformatf("case %s: last word list has no end mark", name));
     end
 
     $display("case %s: %0d ADC slots, %0d output words, %0d commits, %0d register writes, %0d and %0d hold edges",
@@ -376,7 +434,9 @@ module landfall_tb;
       end
 
       // Acknowledge held low in reset
-      if (cfg_reset_edges >= 2 && cfg_ack) begin
+      // The port reads its reset through a flop of cfg_clk, so cfg_ack
+      // clears at the second edge with cfg_rst_n low.
+      if (cfg_reset_edges >= 3 && cfg_ack) begin
         fail("cfg_ack high while cfg_rst_n is low");
       end
 
@@ -454,6 +514,10 @@ module landfall_tb;
     cfg_wdata = data;
     @(negedge cfg_clk);
     cfg_req = 1'b1;
+    end_access(what, value);
+  endtask
+
+  task automatic end_access(input string what, output logic [15:0] value);
     wait_ack(1'b1, what);
     value = cfg_rdata;
 
@@ -485,6 +549,177 @@ module landfall_tb;
   task automatic check_all_registers();
     for (int address = 0; address < 256; address++) begin
       reg_check(address[7:0]);
+    end
+  endtask
+
+  // Clock edges
+  real clk_rise_ns = -1.0;
+  real clk_period_ns = 0.0;
+  real cfg_rise_ns = -1.0;
+
+  always @(posedge clk) begin
+    if (clk_rise_ns >= 0.0) begin
+      clk_period_ns = $realtime - clk_rise_ns;
+    end
+    clk_rise_ns = $realtime;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_rise_ns = $realtime;
+  end
+
+  function automatic real clk_rise_after(input real time_ns);
+    return clk_rise_ns + ($floor((time_ns - clk_rise_ns) / clk_period_ns) + 1.0) * clk_period_ns;
+  endfunction
+
+  // A timed request goes in at a cfg_clk edge with no clk rise within EDGE_GUARD_NS of it, so the
+  // clk edges after it count the same in RTL and in netlist simulation
+  function automatic real request_edge(input real lead_ns);
+    real edge_ns;
+    edge_ns = cfg_rise_ns + CFG_PERIOD_NS;
+    while (edge_ns < $realtime + lead_ns
+           || clk_rise_after(edge_ns - EDGE_GUARD_NS) <= edge_ns + EDGE_GUARD_NS) begin
+      edge_ns += CFG_PERIOD_NS;
+    end
+    return edge_ns;
+  endfunction
+
+  task automatic timed_write(input logic [7:0] address, input logic [15:0] data, input real edge_ns);
+    string what;
+    logic [15:0] value;
+    what = $sformatf("timed write %h to %h", data, address);
+    wait_ack(1'b0, what);
+    cfg_we = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = data;
+    while ($realtime < edge_ns - CFG_PERIOD_NS / 2.0 - 0.001) begin
+      @(negedge cfg_clk);
+    end
+    if ($realtime > edge_ns - CFG_PERIOD_NS / 2.0 + 0.001) begin
+      fail($sformatf("%s missed its cfg_clk edge at %.3f ns", what, edge_ns));
+    end
+    cfg_req = 1'b1;
+    end_access(what, value);
+  endtask
+
+  // Disabled chains, whose hold lines must stay low until the chain is enabled again
+  bit [1:0] hold_off = '0;
+  bit [1:0] chain_off = '0;
+  bit [1:0] batch_disabled = '0;
+
+  // Hold lines dropped by CTRL writes, in the case and in the run
+  int hold_drops = 0;
+  int idle_drops [2] = '{0, 0};
+  int busy_drops [2][HOLD_DROP_EDGE_BUSY:HOLD_DROP_EDGE] = '{'{0, 0}, '{0, 0}};
+
+  always @(negedge clk) begin
+    for (int chain = 0; chain < 2; chain++) begin
+      if (hold_off[chain] && agc_ctrl[2 + chain] !== 1'b0) begin
+        fail($sformatf("%s high while chain %0d is disabled", hold_name(chain), chain));
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    hold_off = '0;
+    chain_off = '0;
+  end
+
+  // Hold lines in the clk edges after the cfg_clk edge that takes a CTRL write
+  task automatic check_hold_drop(input logic [15:0] data, input logic [1:0] dropped, input logic [1:0] raised,
+                                 input real edge_ns);
+    logic [1:0] levels;
+    longint     perform_cycle;
+    bit         idle;
+    int         fall_edge [2];
+    string      write_text;
+    string      window_text;
+    string      expected_text;
+    while ($realtime < edge_ns - 0.001) begin
+      @(posedge cfg_clk);
+    end
+    levels = agc_ctrl[3:2];
+    fall_edge = '{0, 0};
+    idle = 1'b0;
+    write_text = $sformatf("the cfg_clk edge at %.3f ns that took CTRL %h", edge_ns, data);
+    window_text = "";
+    expected_text = $sformatf("%0d or %0d", HOLD_DROP_EDGE_BUSY, HOLD_DROP_EDGE);
+    for (int count = 1; count <= HOLD_DROP_EDGE; count++) begin
+      @(posedge clk);
+      if (count == ACCESS_EDGE) begin
+        perform_cycle = cycle;
+      end
+      @(negedge clk);
+      if (count == ACCESS_EDGE) begin
+        hold_off &= ~raised;
+        chain_off &= ~raised;
+
+        // Read half a cycle later, so a sample on the performing edge itself is counted
+        idle = adc_last_cycle < 0 || perform_cycle - adc_last_cycle > IDLE_WINDOW_CYCLES;
+        if (idle) begin
+          window_text = $sformatf("no ADC sample in the %0d cycles before the write", IDLE_WINDOW_CYCLES);
+          expected_text = $sformatf("%0d", HOLD_DROP_EDGE);
+        end else begin
+          window_text = $sformatf("last ADC sample %0d cycles before the write", perform_cycle - adc_last_cycle);
+        end
+      end
+      for (int chain = 0; chain < 2; chain++) begin
+        if (dropped[chain] && levels[chain] && fall_edge[chain] == 0 && !agc_ctrl[2 + chain]) begin
+          fall_edge[chain] = count;
+          if (count < HOLD_DROP_EDGE_BUSY || (count < HOLD_DROP_EDGE && idle)) begin
+            fail($sformatf("%s fell at clk edge %0d after %s, expected at edge %s (%s)", hold_name(chain), count,
+                           write_text, expected_text, window_text));
+          end
+        end
+        if (dropped[chain] && count == HOLD_DROP_EDGE && agc_ctrl[2 + chain]) begin
+          fail($sformatf("%s still high at clk edge %0d after %s (%s)", hold_name(chain), count, write_text,
+                         window_text));
+        end
+        if (dropped != '0 && !dropped[chain] && agc_ctrl[2 + chain] !== levels[chain]) begin
+          fail($sformatf("%s moved at clk edge %0d after %s", hold_name(chain), count, write_text));
+        end
+      end
+    end
+    hold_off |= dropped;
+
+    for (int chain = 0; chain < 2; chain++) begin
+      if (dropped[chain] && levels[chain] && !failed) begin
+        hold_drops++;
+        if (idle) begin
+          idle_drops[chain]++;
+        end else begin
+          busy_drops[chain][fall_edge[chain]]++;
+        end
+        $display("CTRL %h taken at the cfg_clk edge at %.3f ns: %s low from clk edge %0d, %s", data, edge_ns,
+                 hold_name(chain), fall_edge[chain], window_text);
+      end
+    end
+  endtask
+
+  task automatic ctrl_write(input logic [15:0] data, input real edge_ns);
+    logic [1:0] dropped;
+    logic [1:0] raised;
+    dropped = shadow[ADDR_CTRL][1:0] & ~data[1:0];
+    raised = ~shadow[ADDR_CTRL][1:0] & data[1:0];
+    chain_off |= dropped;
+    batch_disabled |= dropped;
+    fork
+      timed_write(ADDR_CTRL, data, edge_ns);
+      check_hold_drop(data, dropped, raised, edge_ns);
+    join
+    shadow[ADDR_CTRL] = data & reg_mask[ADDR_CTRL];
+  endtask
+
+  task automatic wait_hold_rise(input int chain);
+    int cycles;
+    cycles = 0;
+    while (agc_ctrl[2 + chain] !== 1'b1) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > HOLD_EDGE_LATE_SLOTS * SLOT_CYCLES) begin
+        fail($sformatf("case %s: %s did not rise within %0d cycles of slot %0d", case_name, hold_name(chain), cycles,
+                       slot_now));
+      end
     end
   endtask
 
@@ -631,7 +866,7 @@ module landfall_tb;
         hold_high = 1'b0;
         hold_fall_cycle = cycle;
         hold_fall_sample = adc_sent;
-        hold_waits_commit = !agc_ctrl[0];
+        hold_waits_commit = !agc_ctrl[0] && !chain_off[0];
       end
 
       // A fall with no commit close behind is a timeout. A lone preamble meets the
@@ -751,6 +986,95 @@ module landfall_tb;
     frame_commit_before = agc_ctrl[1:0];
   end
 
+  // Last word of a frame that passed its check
+  // The commit ends once the frame's last sample has been written, and that sample then goes out without
+  // waiting for a later one, which a stopped converter never brings. No frame word follows it before the next
+  // commit.
+  int         last_word_index = 0;
+  int         last_word_words = 0;
+  int         last_word_commits = 0;
+  longint     last_word_fall = -1;
+  longint     last_word_cycle = -1;
+  bit         last_word_stopped = 1'b0;
+  bit         last_word_closed = 1'b0;
+  logic [1:0] last_word_commit_before = '0;
+
+  function automatic int last_word_commit(input int n);
+    return int'(last_word_mem[n][39:24]);
+  endfunction
+
+  function automatic int last_word_word(input int n);
+    return int'(last_word_mem[n][23:0]);
+  endfunction
+
+  function automatic string last_word_text();
+    return $sformatf("case %s: last word %0d of commit %0d (a passed frame)", case_name,
+                     last_word_word(last_word_index), last_word_commit(last_word_index));
+  endfunction
+
+  function automatic string converter_text();
+    if (adc_last_cycle < 0) begin
+      return "no ADC sample yet";
+    end
+    return $sformatf("last ADC sample %0d cycles ago", cycle - adc_last_cycle);
+  endfunction
+
+  always @(posedge clk) begin
+    if (monitor_on && case_active && case_checks_on) begin
+      // Commits count from 0 in the case, as the entries name them. A held hit can commit in the cycle in which
+      // the commit before it falls, so the fall is taken first.
+      if ((last_word_commit_before & ~agc_ctrl[1:0]) != 2'b00 && last_word_index < last_word_count
+          && last_word_commits - 1 == last_word_commit(last_word_index)) begin
+        last_word_fall = cycle;
+        last_word_stopped = adc_last_cycle < 0 || cycle - adc_last_cycle > SLOT_CYCLES;
+      end
+      if ((agc_ctrl[1:0] & ~last_word_commit_before) != 2'b00) begin
+        last_word_commits++;
+        last_word_closed = 1'b0;
+      end
+
+      if (out_valid) begin
+        if (last_word_closed && out_data[25:24] != 2'd0) begin
+          fail($sformatf("case %s: frame word %h after the last word of commit %0d, with no commit since", case_name,
+                         out_data, last_word_commits - 1));
+        end
+        if (last_word_index < last_word_count && last_word_words == last_word_word(last_word_index)) begin
+          last_word_cycle = cycle;
+          last_word_closed = 1'b1;
+        end
+      end
+
+      // The word against the commit's fall
+      if (last_word_index < last_word_count) begin
+        if (last_word_fall >= 0 && last_word_cycle >= 0) begin
+          if (last_word_cycle - last_word_fall > LAST_WORD_LATE_CYCLES
+              || last_word_fall - last_word_cycle > LAST_WORD_EARLY_CYCLES) begin
+            fail($sformatf("%s left %0d cycles after the commit fell, expected %0d to %0d (%s)", last_word_text(),
+                           last_word_cycle - last_word_fall, -LAST_WORD_EARLY_CYCLES, LAST_WORD_LATE_CYCLES,
+                           converter_text()));
+          end
+          $display("%s left %0d cycles after the commit fell (%s)", last_word_text(), last_word_cycle - last_word_fall,
+                   converter_text());
+          last_word_index++;
+          last_word_fall = -1;
+          last_word_cycle = -1;
+        end else if (last_word_fall >= 0 && last_word_stopped && adc_valid) begin
+          fail($sformatf("%s still owed when the converter restarted, %0d cycles after the commit fell",
+                         last_word_text(), cycle - last_word_fall));
+        end else if (last_word_fall >= 0 && cycle - last_word_fall > LAST_WORD_LATE_CYCLES) begin
+          fail($sformatf("%s not out %0d cycles after the commit fell (%s)", last_word_text(), cycle - last_word_fall,
+                         converter_text()));
+        end else if (last_word_cycle >= 0 && cycle - last_word_cycle > LAST_WORD_EARLY_CYCLES) begin
+          fail($sformatf("%s left %0d cycles before the commit fell", last_word_text(), cycle - last_word_cycle));
+        end
+      end
+    end
+    if (monitor_on && case_active && out_valid) begin
+      last_word_words++;
+    end
+    last_word_commit_before = agc_ctrl[1:0];
+  end
+
   // Watchdog
   longint watchdog_cycles = 200000;
 
@@ -807,7 +1131,11 @@ module landfall_tb;
   int next_write = 0;
 
   function automatic int write_slot(input int n);
-    return int'(write_mem[n][47:24]);
+    return int'(write_mem[n][43:24]);
+  endfunction
+
+  function automatic int write_mode(input int n);
+    return int'(write_mem[n][47:44]);
   endfunction
 
   task automatic send_slot(input int slot);
@@ -827,10 +1155,20 @@ module landfall_tb;
 
   task automatic send_slots(input int first, input int last);
     for (int slot = first; slot < last; slot++) begin
+      // A hold edge during this slot's writes counts in this slot
+      slot_now = slot;
       if (next_write < write_count && write_slot(next_write) <= slot) begin
         apply_writes(slot);
       end
-      send_slot(slot);
+      if (next_write < write_count && write_slot(next_write) == slot + 1
+          && write_mode(next_write) == WRITE_IN_FLIGHT) begin
+        send_slot_ahead_of_write(slot, IN_FLIGHT_QUIET_CYCLES, SLOT_CYCLES);
+      end else if (next_write < write_count && write_slot(next_write) == slot + 1
+                   && write_mode(next_write) == WRITE_IN_STREAM) begin
+        send_slot_ahead_of_write(slot, 0, IN_STREAM_CYCLES);
+      end else begin
+        send_slot(slot);
+      end
     end
   endtask
 
@@ -838,14 +1176,63 @@ module landfall_tb;
   // Samples wait until the writes due at this slot are acknowledged and read back
   task automatic apply_writes(input int slot);
     int first;
-    logic [15:0] value;
     first = next_write;
     while (next_write < write_count && write_slot(next_write) <= slot) begin
-      reg_write(write_mem[next_write][23:16], write_mem[next_write][15:0]);
+      if (write_mem[next_write][23:16] != ADDR_CTRL) begin
+        reg_write(write_mem[next_write][23:16], write_mem[next_write][15:0]);
+      end else begin
+        // An ON_RISE write disables one chain, chain 1 when it leaves ble_en set
+        if (write_mode(next_write) == WRITE_ON_RISE) begin
+          wait_hold_rise(write_mem[next_write][0] ? 1 : 0);
+        end
+        ctrl_write(write_mem[next_write][15:0], request_edge(CFG_PERIOD_NS / 2.0));
+      end
       next_write++;
     end
-    for (int n = first; n < next_write; n++) begin
+    read_back(first, next_write);
+  endtask
+
+  // The sample goes in lead_cycles before the core performs the disable that follows it, after at least
+  // quiet_cycles with no sample. An in-flight disable (SLOT_CYCLES after 128 empty cycles) finds the sample
+  // still in the chain and the samples ahead of it gone from the branch. An in-stream one finds the branch
+  // working on the sample.
+  task automatic send_slot_ahead_of_write(input int slot, input int quiet_cycles, input int lead_cycles);
+    real edge_ns;
+    real sample_ns;
+    edge_ns = request_edge((quiet_cycles + lead_cycles) * clk_period_ns);
+    sample_ns = clk_rise_after(edge_ns) + (ACCESS_EDGE - 1 - lead_cycles) * clk_period_ns;
+    fork
+      ctrl_write(write_mem[next_write][15:0], edge_ns);
+      begin
+        while ($realtime < sample_ns - 2.0 * clk_period_ns) begin
+          @(negedge clk);
+        end
+        send_slot(slot);
+
+        // Hold edges from the write count in its own slot
+        slot_now = slot + 1;
+      end
+    join
+    next_write++;
+    read_back(next_write - 1, next_write);
+  endtask
+
+  // Read back, and after a disable STATUS, whose hold bits must be low for the disabled chain and
+  // match agc_ctrl
+  task automatic read_back(input int first, input int last);
+    logic [15:0] value;
+    for (int n = first; n < last; n++) begin
       reg_read(write_mem[n][23:16], value);
+    end
+    if (batch_disabled != '0) begin
+      reg_read(ADDR_STATUS, value);
+      if ((value[5:4] & batch_disabled) != '0 || value[5:4] !== agc_ctrl[3:2]) begin
+        fail($sformatf("case %s: STATUS %h after chains %b were disabled, agc_ctrl %b", case_name, value,
+                       batch_disabled, agc_ctrl));
+      end
+      $display("case %s: STATUS %h after chains %b were disabled in slot %0d", case_name, value, batch_disabled,
+               slot_now);
+      batch_disabled = '0;
     end
     stream_mode = shadow[ADDR_CTRL][2];
   endtask
@@ -866,6 +1253,13 @@ module landfall_tb;
     frame_starts = 0;
     frame_check_on = 1'b1;
     case_checks_on = 1'b1;
+    last_word_index = 0;
+    last_word_words = 0;
+    last_word_commits = 0;
+    last_word_fall = -1;
+    last_word_cycle = -1;
+    last_word_closed = 1'b0;
+    hold_drops = 0;
     next_write = 0;
     apply_writes(0);
     repeat (64) @(negedge clk);
@@ -898,6 +1292,10 @@ module landfall_tb;
     if (frame_check_on && frame_starts_pending != 0) begin
       fail($sformatf("case %s: %0d commits sent no first word", case_name, frame_starts_pending));
     end
+    if (last_word_index != last_word_count) begin
+      fail($sformatf("case %s: %0d of %0d last words timed against their commit's fall", case_name, last_word_index,
+                     last_word_count));
+    end
 
     // Counters and status agree with the pins
     reg_read(ADDR_COMMITS, value);
@@ -928,6 +1326,9 @@ module landfall_tb;
     case_active = 1'b0;
     $display("case %s: %0d output words and %0d commits match", case_name, out_count, commit_count);
     $display("case %s: hold edges at most %0d slots after the model", case_name, hold_edge_late_max);
+    if (hold_drops > 0) begin
+      $display("case %s: %0d hold lines dropped by CTRL writes", case_name, hold_drops);
+    end
   endtask
 
   task automatic run_case(input string name);
@@ -1412,6 +1813,15 @@ module landfall_tb;
         if (hold_frames == 0 || hold_timeouts == 0) begin
           fail($sformatf("hold_ble seen before %0d commits and %0d lone preamble timeouts, expected at least one each",
                          hold_frames, hold_timeouts));
+        end
+        for (int chain = 0; chain < 2; chain++) begin
+          $display("%s dropped by CTRL writes: %0d idle at edge %0d, busy %0d at edge %0d and %0d at edge %0d",
+                   hold_name(chain), idle_drops[chain], HOLD_DROP_EDGE, busy_drops[chain][HOLD_DROP_EDGE_BUSY],
+                   HOLD_DROP_EDGE_BUSY, busy_drops[chain][HOLD_DROP_EDGE], HOLD_DROP_EDGE);
+          if (idle_drops[chain] == 0) begin
+            fail($sformatf("no CTRL write dropped %s with no ADC sample in the %0d cycles before it", hold_name(chain),
+                           IDLE_WINDOW_CYCLES));
+          end
         end
       end
       "registers": test_registers();

@@ -1,3 +1,4 @@
+import numpy as np
 import pytest
 
 from model import gen_cases
@@ -140,3 +141,33 @@ def test_zigbee_loser_catches_up_between_ble_hits():
     stops = [event[3] for event in result.events if event[2] == "stopped" and event[1] == 1]
     assert stops == [first_ble.check - (64 - 8), second_ble.check - (64 - 8)]
     assert not result.notes
+
+
+def written_at(epoch, adc):
+    """Samples that a chain has written once ADC sample adc has been taken."""
+    return int(np.searchsorted(epoch.write_adc, adc, side="right"))
+
+
+def test_held_hits_off_the_decimation_grid():
+    _, _, result = gen_cases.build("replay_offset")
+    assert result.commits == [2, 1, 2, 1] and not result.notes
+    words = result.words
+    for scene, (lag, skip) in enumerate([(5, 61), (3, 64)]):
+        zigbee, ble = result.frames[2 * scene:2 * scene + 2]
+        assert zigbee.passed is False and ble.passed and ble.hit - zigbee.hit == lag
+
+        # W counts the loser's samples written when the winner's branch takes its check sample. The loser's next
+        # sample follows 2 or 1 ADC samples later, before the failure is known.
+        check_adc = int(zigbee.epoch.write_adc[zigbee.check])
+        written = written_at(ble.epoch, check_adc)
+        assert int(ble.epoch.write_adc[written]) - check_adc == 2 - scene
+        assert ble.skip == written - (64 - 2) - ble.hit == skip
+
+        # the stream carries samples from the hit plus the skip, at their phase from the hit
+        first = sum(frame.last - frame.hit - frame.skip + 1 for frame in result.frames[:2 * scene + 1])
+        for k in (0, 1, 2, 100):
+            s = ble.hit + skip + k
+            assert words[first + k] & 0xFFF == int(ble.epoch.yi[s]) & 0xFFF
+            assert (words[first + k] >> 12) & 0xFFF == int(ble.epoch.yq[s]) & 0xFFF
+            assert words[first + k] >> 26 == (skip + k) % 64
+    assert dict(result.final)[registers.FRAME_SKIP] == 64
