@@ -10,13 +10,40 @@ stream, and the commit and hold lines tell the AGC what the detectors are
 doing. A controller configures the block through a four-phase register port
 on its own clock.
 
-Release 1.0 delivers the block as one flat, logic-only hard macro on each
+Each release delivers the block as one flat, logic-only hard macro on each
 kit, hardened from the same RTL. It holds no SRAM, has no analog or inout
 signal pin, and has one supply pair. Every signal pin is on the south edge, so
 that the converter interface and the link-layer controller can abut it
 there. What the ports and registers do is specified in :doc:`interface` and
 :doc:`spec`, and the floorplan, clocking and budgets are derived in
 :doc:`implementation`.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of each kit from the release 1.2 RTL, which
+holds the DR-16 fix of release 1.1 and mends DR-17 to DR-19
+(:doc:`design_review`). Its port behaviour differs from release 1.1's in
+three places, all given in :doc:`interface`: the last word of a passed
+frame leaves 10 cycles after the commit falls without waiting for a
+successor, a held hit's skip counts the loser's samples up to the winner's
+check sample only, and the register port takes a request one ``cfg_clk``
+edge later after a reset and clears ``cfg_ack`` at the second edge of a
+reset. The outline of each kit is a little smaller than release 1.0's and
+the pins keep their order, but their positions move, so the tables below
+are those of the release 1.2 views.
+
+=============================  ==========================  ==========================
+Item                           IHP SG13G2                  ASAP7
+=============================  ==========================  ==========================
+Layout                         IHP run 9                   ASAP7 run 5
+Sign-off                       slack and clocks pass               electrical failed by 0.1 ps
+Setup, worst corner            +0.040 ns (slow)                 +79.6 ps (SS)
+Hold, worst corner             +0.086 ns (fast)                  +5.1 ps (FF)
+Die area                       1,979,882 um2               15,153 um2
+=============================  ==========================  ==========================
+
+The runs are recorded in ``runs/release_1_2.rst``. Neither layout of release 1.2 is signed off in this record.
 
 Release 1.0
 -----------
@@ -48,10 +75,9 @@ Release 1.1 drops a listener's hold line when the listener is disabled in
 ``CTRL`` (DR-16, and the ``CTRL`` rows of :doc:`interface`). It is a
 functional ECO on the release 1.0 layouts, so the outline, the pins, their
 order and the clock tree are unchanged, and each kit's LEF equals release
-1.0's but for its first line. The views of release 1.0 stay in
-``views/ihp`` and ``views/asap7``, and those of release 1.1 are in
+1.0's but for its first line. The views of release 1.1 are in
 ``views/ihp-eco1`` and ``views/asap7-eco1``, written by ``make
-views-KIT-eco1``.
+views-KIT-eco1`` at commit ``c5fcec3``, where the ECO stage still runs.
 
 Both ECO levels end in SIGNOFF PASS (``runs/eco_1_1.rst``). On ASAP7 setup
 is +45.4 ps at SS and hold +4.3 ps at FF, with 63 cells added and 439 nets
@@ -64,7 +90,7 @@ Views
 -----
 
 ``make views-ihp`` and ``make views-asap7`` write the views of each kit to
-``build/views/KIT`` from the final database of IHP run 6 and ASAP7 run 3,
+``build/views/KIT`` from the final database of IHP run 9 and ASAP7 run 5,
 and check them against that database (``checks/views.py``). The abstract,
 the timing models and the hand-off SDC are committed under ``views/KIT``.
 The layout, the netlists and the parasitics are build outputs only.
@@ -113,7 +139,7 @@ Outline and pins
 
 Coordinates are in um from the macro's south-west corner. The x of a pin is
 the centre of its shape, and every bus has bit 0 at its west end. The tables
-below come from the abstracts of IHP run 6 and ASAP7 run 3.
+below come from the abstracts of IHP run 9 and ASAP7 run 5.
 
 IHP SG13G2:
 
@@ -123,12 +149,12 @@ IHP SG13G2:
 Item               Value
 =================  ==============================================================
 Macro              ``landfall_mpl``, class BLOCK, origin at the south-west corner
-Size               1774.08 x 1118.88 um (1.586:1)
-Area               1,984,982.6 um2
+Size               1775.52 x 1115.1 um (1.592:1)
+Area               1,979,882.4 um2
 Signal pins        123 on the south edge, Metal4, 0.2 um wide and 0.96 um deep
 Supply pins        VDD, VSS on TopMetal1
 Obstructed layers  Metal1 to Metal5, TopMetal1
-Obstruction        x 7.68 to 1766.4 um, y 0 to 1118.88 um
+Obstruction        x 7.68 to 1767.84 um, y 0 to 1115.1 um
 =================  ==============================================================
 
 ===================  ===  ======  =====  ========  ==========  ==============
@@ -140,20 +166,20 @@ Pin                  Dir  Layer   Width  x, bit 0  x, top bit  Pitch
 ``cfg_ack``          out  Metal4  0.2    85.92
 ``cfg_we``           in   Metal4  0.2    96.96
 ``cfg_addr[7:0]``    in   Metal4  0.2    107.52    183.84      10.56 to 11.04
-``cfg_wdata[15:0]``  in   Metal4  0.2    194.88    358.08      10.56 to 11.04
-``cfg_rdata[15:0]``  out  Metal4  0.2    369.12    532.32      10.56 to 11.04
-``adc_i[9:0]``       in   Metal4  0.2    638.88    734.4       10.56 to 11.04
-``adc_q[9:0]``       in   Metal4  0.2    744.96    840.96      10.56 to 11.04
-``adc_valid``        in   Metal4  0.2    851.52
-``clk``              in   Metal4  0.2    887.04
-``rst_n``            in   Metal4  0.2    904.8
-``out_data[31:0]``   out  Metal4  0.2    975.84    1388.16     12.96 to 13.44
-``out_valid``        out  Metal4  0.2    1401.6
-``agc_ctrl[3:0]``    out  Metal4  0.2    1437.12   1490.4      17.76
-``test_mode``        in   Metal4  0.2    1543.68
-``scan_en``          in   Metal4  0.2    1554.72
-``scan_in[7:0]``     in   Metal4  0.2    1566.24   1646.88     11.52
-``scan_out[7:0]``    out  Metal4  0.2    1658.4    1738.56     11.04 to 11.52
+``cfg_wdata[15:0]``  in   Metal4  0.2    194.88    358.56      10.56 to 11.04
+``cfg_rdata[15:0]``  out  Metal4  0.2    369.12    532.8       10.56 to 11.04
+``adc_i[9:0]``       in   Metal4  0.2    639.36    734.88      10.56 to 11.04
+``adc_q[9:0]``       in   Metal4  0.2    745.92    841.44      10.56 to 11.04
+``adc_valid``        in   Metal4  0.2    852.48
+``clk``              in   Metal4  0.2    888
+``rst_n``            in   Metal4  0.2    905.28
+``out_data[31:0]``   out  Metal4  0.2    976.32    1389.12     12.96 to 13.44
+``out_valid``        out  Metal4  0.2    1402.56
+``agc_ctrl[3:0]``    out  Metal4  0.2    1438.08   1491.36     17.76
+``test_mode``        in   Metal4  0.2    1544.64
+``scan_en``          in   Metal4  0.2    1556.16
+``scan_in[7:0]``     in   Metal4  0.2    1567.68   1648.32     11.52
+``scan_out[7:0]``    out  Metal4  0.2    1659.36   1740        11.52
 ===================  ===  ======  =====  ========  ==========  ==============
 
 .. End of generated table
@@ -166,37 +192,37 @@ ASAP7:
 Item               Value
 =================  ==============================================================
 Macro              ``landfall_mpl``, class BLOCK, origin at the south-west corner
-Size               155.196 x 98.01 um (1.583:1)
-Area               15,210.8 um2
+Size               155.034 x 97.74 um (1.586:1)
+Area               15,153.0 um2
 Signal pins        123 on the south edge, M5, 0.024 um wide and 0.096 um deep
 Supply pins        VDD, VSS on M9
 Obstructed layers  LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9
-Obstruction        x 1.08 to 154.38 um, y 0 to 98.01 um
+Obstruction        x 1.08 to 154.38 um, y 0 to 97.74 um
 =================  ==============================================================
 
 ===================  ===  =====  =====  ========  ==========  ==============
 Pin                  Dir  Layer  Width  x, bit 0  x, top bit  Pitch
 ===================  ===  =====  =====  ========  ==========  ==============
 ``cfg_clk``          in   M5     0.024  4.668
-``cfg_rst_n``        in   M5     0.024  5.628
+``cfg_rst_n``        in   M5     0.024  5.58
 ``cfg_req``          in   M5     0.024  6.54
 ``cfg_ack``          out  M5     0.024  7.5
 ``cfg_we``           in   M5     0.024  8.46
-``cfg_addr[7:0]``    in   M5     0.024  9.42      16.092      0.912 to 0.96
-``cfg_wdata[15:0]``  in   M5     0.024  17.052    31.308      0.912 to 0.96
-``cfg_rdata[15:0]``  out  M5     0.024  32.268    46.572      0.912 to 0.96
-``adc_i[9:0]``       in   M5     0.024  55.884    64.236      0.912 to 0.96
-``adc_q[9:0]``       in   M5     0.024  65.196    73.548      0.912 to 0.96
-``adc_valid``        in   M5     0.024  74.508
-``clk``              in   M5     0.024  77.58
-``rst_n``            in   M5     0.024  79.164
-``out_data[31:0]``   out  M5     0.024  85.356    121.452     1.152 to 1.2
-``out_valid``        out  M5     0.024  122.604
-``agc_ctrl[3:0]``    out  M5     0.024  125.724   130.38      1.536 to 1.584
-``test_mode``        in   M5     0.024  135.036
-``scan_en``          in   M5     0.024  136.044
-``scan_in[7:0]``     in   M5     0.024  137.052   144.06      0.96 to 1.008
-``scan_out[7:0]``    out  M5     0.024  145.068   152.076     0.96 to 1.008
+``cfg_addr[7:0]``    in   M5     0.024  9.42      16.044      0.912 to 0.96
+``cfg_wdata[15:0]``  in   M5     0.024  17.004    31.308      0.912 to 0.96
+``cfg_rdata[15:0]``  out  M5     0.024  32.22     46.524      0.912 to 0.96
+``adc_i[9:0]``       in   M5     0.024  55.836    64.188      0.912 to 0.96
+``adc_q[9:0]``       in   M5     0.024  65.1      73.5        0.912 to 0.96
+``adc_valid``        in   M5     0.024  74.412
+``clk``              in   M5     0.024  77.532
+``rst_n``            in   M5     0.024  79.068
+``out_data[31:0]``   out  M5     0.024  85.26     121.308     1.152 to 1.2
+``out_valid``        out  M5     0.024  122.46
+``agc_ctrl[3:0]``    out  M5     0.024  125.58    130.236     1.536 to 1.584
+``test_mode``        in   M5     0.024  134.892
+``scan_en``          in   M5     0.024  135.9
+``scan_in[7:0]``     in   M5     0.024  136.908   143.916     0.96 to 1.008
+``scan_out[7:0]``    out  M5     0.024  144.924   151.932     0.96 to 1.008
 ===================  ===  =====  =====  ========  ==========  ==============
 
 .. End of generated table
@@ -224,12 +250,12 @@ IHP SG13G2:
 
 .. Generated by python3 doc/pin_tables.py ihp supplies. Edit the views, not these tables.
 
-===  ======  =========  ======  =====  =====  ================  ======================================
+===  ======  =========  ======  =====  =====  ================  =================
 Net  Use     Layer      Straps  Width  Pitch  Centres, x        y extent (straps)
-===  ======  =========  ======  =====  =====  ================  ======================================
-VDD  power   TopMetal1  17      2.2    100.8  83.28 to 1696.08  7.56 to 1111.32 (11), 0 to 1118.88 (6)
-VSS  ground  TopMetal1  18      2.2    100.8  32.88 to 1746.48  0 to 1118.88 (18)
-===  ======  =========  ======  =====  =====  ================  ======================================
+===  ======  =========  ======  =====  =====  ================  =================
+VDD  power   TopMetal1  17      2.2    100.8  83.28 to 1696.08  0 to 1115.1 (17)
+VSS  ground  TopMetal1  18      2.2    100.8  32.88 to 1746.48  0 to 1115.1 (18)
+===  ======  =========  ======  =====  =====  ================  =================
 
 .. End of generated table
 
@@ -240,8 +266,8 @@ ASAP7:
 ===  ======  =====  ======  =====  =====  ==============  =================
 Net  Use     Layer  Straps  Width  Pitch  Centres, x      y extent (straps)
 ===  ======  =====  ======  =====  =====  ==============  =================
-VDD  power   M9     15      1.6    10     8.58 to 148.58  0 to 98.01 (15)
-VSS  ground  M9     16      1.6    10     3.58 to 153.58  0 to 98.01 (16)
+VDD  power   M9     15      1.6    10     8.58 to 148.58  0 to 97.74 (15)
+VSS  ground  M9     16      1.6    10     3.58 to 153.58  0 to 97.74 (16)
 ===  ======  =====  ======  =====  =====  ==============  =================
 
 .. End of generated table
@@ -308,12 +334,12 @@ IHP SG13G2:
 ===========  ===============  =============  =============  =============  =============
 Clock        Corner           Min rise (ns)  Min fall (ns)  Max rise (ns)  Max fall (ns)
 ===========  ===============  =============  =============  =============  =============
-``clk``      slow_1p08V_125C  1.946          1.925          3.038          3.059
-``cfg_clk``  slow_1p08V_125C  2.660          2.710          2.732          2.816
-``clk``      typ_1p20V_25C    1.221          1.217          1.889          1.927
-``cfg_clk``  typ_1p20V_25C    1.654          1.710          1.703          1.779
-``clk``      fast_1p32V_m40C  0.815          0.808          1.262          1.278
-``cfg_clk``  fast_1p32V_m40C  1.112          1.132          1.147          1.179
+``clk``      slow_1p08V_125C  2.424          2.434          3.370          3.401
+``cfg_clk``  slow_1p08V_125C  3.242          3.303          3.362          3.450
+``clk``      typ_1p20V_25C    1.521          1.543          2.093          2.142
+``cfg_clk``  typ_1p20V_25C    2.011          2.081          2.081          2.171
+``clk``      fast_1p32V_m40C  1.023          1.026          1.400          1.422
+``cfg_clk``  fast_1p32V_m40C  1.351          1.376          1.397          1.437
 ===========  ===============  =============  =============  =============  =============
 
 .. End of generated table
@@ -325,12 +351,12 @@ ASAP7:
 ===========  ======  =============  =============  =============  =============
 Clock        Corner  Min rise (ps)  Min fall (ps)  Max rise (ps)  Max fall (ps)
 ===========  ======  =============  =============  =============  =============
-``clk``      SS      317.0          342.0          445.2          493.5
-``cfg_clk``  SS      363.7          413.6          399.7          452.0
-``clk``      TT      232.7          242.8          324.8          344.0
-``cfg_clk``  TT      254.6          274.8          278.7          299.8
-``clk``      FF      185.7          189.0          255.4          262.3
-``cfg_clk``  FF      192.4          199.8          209.4          217.7
+``clk``      SS      311.9          336.5          457.9          502.5
+``cfg_clk``  SS      362.9          413.3          391.9          435.0
+``clk``      TT      227.2          236.7          331.5          349.3
+``cfg_clk``  TT      254.3          274.8          273.3          290.4
+``clk``      FF      179.6          182.3          258.7          265.4
+``cfg_clk``  FF      192.2          199.8          205.7          212.1
 ===========  ======  =============  =============  =============  =============
 
 .. End of generated table
@@ -422,20 +448,20 @@ IHP SG13G2:
 =====================  ===========  ======================  ====================  ==================  ====================
 Ports                  Clock        Figure                  slow_1p08V_125C (ns)  typ_1p20V_25C (ns)  fast_1p32V_m40C (ns)
 =====================  ===========  ======================  ====================  ==================  ====================
-register port inputs   ``cfg_clk``  setup                   -1.421                -0.904              -0.632
-register port inputs   ``cfg_clk``  hold                    1.966                 1.236               0.851
-register port outputs  ``cfg_clk``  clock to output, 10 fF  3.249 to 3.466        2.023 to 2.148      1.357 to 1.429
-ADC inputs             ``clk``      setup                   -0.721                -0.480              -0.351
-ADC inputs             ``clk``      hold                    1.597                 1.009               0.686
-output stream          ``clk``      clock to output, 10 fF  3.013 to 3.524        1.873 to 2.161      1.246 to 1.435
-AGC                    ``clk``      clock to output, 30 fF  3.169 to 3.433        1.978 to 2.137      1.344 to 1.434
-``cfg_rst_n``          ``cfg_clk``  setup                   -2.158                -1.351              -0.921
-``rst_n``              ``clk``      setup                   -2.106                -1.314              -0.897
-``scan_in[0]``         ``cfg_clk``  setup                   -1.730                -1.119              -0.783
-``scan_in[0]``         ``cfg_clk``  hold                    1.946                 1.250               0.867
-``scan_in[7:1]``       ``clk``      setup                   -0.683                -0.471              -0.365
-``scan_in[7:1]``       ``clk``      hold                    1.900                 1.225               0.845
-``scan_out[7:0]``      ``clk``      clock to output, 10 fF  2.957 to 4.082        1.850 to 2.510      1.232 to 1.627
+register port inputs   ``cfg_clk``  setup                   -1.301                -0.834              -0.593
+register port inputs   ``cfg_clk``  hold                    2.390                 1.487               1.000
+register port outputs  ``cfg_clk``  clock to output, 10 fF  3.858 to 4.109        2.395 to 2.538      1.606 to 1.687
+ADC inputs             ``clk``      setup                   -1.089                -0.705              -0.505
+ADC inputs             ``clk``      hold                    1.930                 1.214               0.842
+output stream          ``clk``      clock to output, 10 fF  3.408 to 3.759        2.136 to 2.332      1.448 to 1.569
+AGC                    ``clk``      clock to output, 30 fF  3.601 to 3.660        2.249 to 2.289      1.533 to 1.554
+``cfg_rst_n``          ``cfg_clk``  setup                   -2.680                -1.676              -1.143
+``rst_n``              ``clk``      setup                   -2.548                -1.590              -1.088
+``scan_in[0]``         ``cfg_clk``  setup                   -1.135                -0.754              -0.542
+``scan_in[0]``         ``cfg_clk``  hold                    1.409                 0.922               0.653
+``scan_in[7:1]``       ``clk``      setup                   -0.777                -0.540              -0.412
+``scan_in[7:1]``       ``clk``      hold                    1.807                 1.144               0.800
+``scan_out[7:0]``      ``clk``      clock to output, 10 fF  3.391 to 4.562        2.111 to 2.801      1.404 to 1.818
 =====================  ===========  ======================  ====================  ==================  ====================
 
 .. End of generated table
@@ -447,20 +473,20 @@ ASAP7:
 =====================  ===========  ======================  ==============  ==============  ==============
 Ports                  Clock        Figure                  SS (ps)         TT (ps)         FF (ps)
 =====================  ===========  ======================  ==============  ==============  ==============
-register port inputs   ``cfg_clk``  setup                   -121.4          -86.3           -67.3
-register port inputs   ``cfg_clk``  hold                    284.9           199.7           154.6
-register port outputs  ``cfg_clk``  clock to output, 3 fF   497.6 to 543.8  345.8 to 375.8  258.5 to 281.1
-ADC inputs             ``clk``      setup                   -120.1          -98.9           -84.6
-ADC inputs             ``clk``      hold                    270.3           204.5           166.9
-output stream          ``clk``      clock to output, 3 fF   508.5 to 548.7  364.1 to 392.0  280.2 to 301.5
-AGC                    ``clk``      clock to output, 10 fF  557.8 to 604.3  399.4 to 427.8  306.4 to 325.2
-``cfg_rst_n``          ``cfg_clk``  setup                   -346.2          -239.8          -180.7
-``rst_n``              ``clk``      setup                   -362.6          -262.5          -206.9
-``scan_in[0]``         ``cfg_clk``  setup                   -258.5          -179.5          -133.6
-``scan_in[0]``         ``cfg_clk``  hold                    315.9           214.7           159.6
-``scan_in[7:1]``       ``clk``      setup                   -144.9          -119.8          -104.5
-``scan_in[7:1]``       ``clk``      hold                    235.5           175.5           146.3
-``scan_out[7:0]``      ``clk``      clock to output, 3 fF   473.0 to 615.3  339.9 to 436.3  265.2 to 335.9
+register port inputs   ``cfg_clk``  setup                   -91.9           -70.1           -57.6
+register port inputs   ``cfg_clk``  hold                    285.8           200.1           155.4
+register port outputs  ``cfg_clk``  clock to output, 3 fF   496.5 to 507.7  345.4 to 351.3  258.1 to 262.8
+ADC inputs             ``clk``      setup                   -121.2          -99.4           -86.0
+ADC inputs             ``clk``      hold                    250.7           192.0           160.1
+output stream          ``clk``      clock to output, 3 fF   520.7 to 556.7  371.3 to 395.0  284.5 to 303.4
+AGC                    ``clk``      clock to output, 10 fF  592.0 to 613.7  422.8 to 434.9  324.0 to 330.9
+``cfg_rst_n``          ``cfg_clk``  setup                   -346.7          -239.9          -180.8
+``rst_n``              ``clk``      setup                   -389.5          -283.4          -224.3
+``scan_in[0]``         ``cfg_clk``  setup                   -249.2          -171.4          -125.3
+``scan_in[0]``         ``cfg_clk``  hold                    292.9           204.0           152.1
+``scan_in[7:1]``       ``clk``      setup                   -157.9          -129.2          -109.5
+``scan_in[7:1]``       ``clk``      hold                    237.6           183.2           150.1
+``scan_out[7:0]``      ``clk``      clock to output, 3 fF   495.7 to 612.6  356.9 to 439.4  278.9 to 339.0
 =====================  ===========  ======================  ==============  ==============  ==============
 
 .. End of generated table
@@ -529,7 +555,9 @@ Reset
 -----
 
 Each clock domain has its own reset, active low: ``rst_n`` for the core and
-``cfg_rst_n`` for the register port. Assertion is asynchronous. The release
+``cfg_rst_n`` for the register port. Assertion is asynchronous, and the
+register port's logic sees it at the next rising edge of its clock
+(``cfg_clk`` on one side of the port, ``clk`` on the other). The release
 passes a two-flop synchronizer of the domain's own clock, so the chip may
 drive either reset from any clock domain.
 
@@ -540,14 +568,21 @@ Step   Action
 2      Drive ``rst_n`` and ``cfg_rst_n`` low for at least 8 cycles of their
        own clock. Both are needed at power-up, with both clocks running,
        because the core side of the register port has no reset of its own
-       and settles only once ``cfg_rst_n`` has cleared the request and
-       ``clk`` has run for 4 cycles.
-3      Release both, in either order. Each synchronizer releases two edges
-       of its clock after its pin rises.
-4      Program the registers. A request may be raised in the first
-       ``cfg_clk`` cycle after the port's synchronizer releases. One made
-       while the core is still in reset waits without ``cfg_ack`` and is
-       performed once the core leaves reset.
+       and settles only once ``cfg_rst_n`` has cleared the request level at
+       a ``cfg_clk`` edge. At power-up, ``rst_n`` stays low until
+       ``cfg_rst_n`` has been low at two rising edges of ``cfg_clk`` and
+       ``clk`` has run 4 more cycles (:doc:`spec`, section Resets). On
+       ASAP7, 8 core cycles and the synchronizer's 2 edges last 8.9 ns,
+       less than one ``cfg_clk`` period, so a core reset of 8 cycles that
+       starts with ``cfg_rst_n`` can end too early.
+3      Release both, in either order, once step 2 is met. Each synchronizer
+       releases two edges of its clock after its pin rises.
+4      Program the registers. The port takes a request from the second
+       rising edge of ``cfg_clk`` after its synchronizer releases, which is
+       the fourth after ``cfg_rst_n`` rises, and one raised earlier waits
+       for that edge. A request made while the core is still in reset
+       waits without ``cfg_ack`` and is performed once the core leaves
+       reset.
 =====  =====================================================================
 
 The 8 cycles clear every level of clock gating with 3 cycles to spare

@@ -29,7 +29,8 @@ flow_steps_dp := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 flow_steps_cts := do-cts
 flow_steps_grt := do-5_1_grt
 flow_steps_route := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-flow_steps_final := do-finish do-gds
+flow_steps_final := do-6_1_fill do-6_1_fill.sdc run do-6_final.sdc do-6_report elapsed do-gds \
+  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=6_1_slew
 
 flow_product_synth := 1_synth.odb
 flow_product_floorplan := 2_floorplan.odb

@@ -40,6 +40,9 @@ OWN = {
     "LANDFALL_PORT_SKEW": "cts",
     "LANDFALL_SLEW_MARGIN": "cts",
     "LANDFALL_SETUP_MARGIN": "cts",
+    "LANDFALL_SLEW_ECO": "final",
+    "LANDFALL_SLEW_ECO_LIMIT": "final",
+    "LANDFALL_SLEW_ECO_MARGIN": "final",
 }
 
 # Settings that change where or how fast the flow runs, not what it builds.

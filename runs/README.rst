@@ -367,22 +367,73 @@ figure does not exist at that stage.
      - .
      - 0 markers, SIGNOFF PASS
      - 113 cells added
+   * - IHP run 7, release 1.2 RTL, sign-off slack (``release_1_2``)
+     - +0.0068 ns
+     - 0
+     - +0.035 ns
+     - 0
+     - 0 (router)
+     - 1,998,155 um2 die, over the limit
+   * - ASAP7 run 4, release 1.2 RTL, global route
+     - +17.3 ps
+     - 0
+     - +12.0 ps
+     - 0
+     - stopped in detailed route
+     - 15,284 um2 die, over the limit
+   * - IHP run 8, sign-off slack
+     - +0.031 ns
+     - 0
+     - -0.041 ns
+     - 0
+     - 0 (router)
+     - 58%
+   * - IHP run 9, global route
+     - 0.00 ns
+     - 0
+     - +0.15 ns
+     - 0
+     - .
+     - 1,141,310 um2, 59%
+   * - IHP run 9, sign-off
+     - +0.040 ns
+     - 0
+     - +0.086 ns
+     - .
+     - not recorded
+     - 1,141,321 um2, 59%
+   * - ASAP7 run 5, global route
+     - +26.2 ps
+     - 0
+     - +12.0 ps
+     - 0
+     - .
+     - 8,430 um2, 57%
+   * - ASAP7 run 5, sign-off after the slew step
+     - +79.6 ps
+     - 0
+     - +5.1 ps
+     - .
+     - not recorded
+     - 8,384 um2, 57.7%
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.
 
 Pictures, from ``runs/pictures.py``: ``ihp/layout.png`` and
-``asap7/layout.png`` are the routed layouts of IHP run 6 and ASAP7 run 3
+``asap7/layout.png`` are the routed layouts of IHP run 9 and ASAP7 run 5
+(release 1.2)
 (KLayout from the GDS; on ASAP7 the cells' threshold-voltage layers cover
 most of the core), and ``ihp/congestion.png`` and ``asap7/congestion.png``
 the share of routing tracks that global route used in each tile of the same
 runs. ``ihp/setup_worst.txt``, ``ihp/hold_worst.txt`` and the ASAP7 pair
-are the worst paths of the same sign-off runs, and ``*/signoff_summary.txt``
-their check lines. ``*/release_summary.txt`` are the check lines of the
+are the worst paths of the sign-off runs of IHP run 6 and ASAP7 run 3, and
+``*/signoff_summary.txt`` their check lines; ``*/signoff_1_2.txt`` are the
+check lines of the release 1.2 sign-off runs. ``*/release_summary.txt`` are the check lines of the
 release 1.0 runs, taken from sign-off's ``report.json``.
 
-``ihp/units.png`` and ``asap7/units.png`` show the placed cells of the same
-runs coloured by unit, against the floorplan's bands. ``runs/units.py``
+``ihp/units.png`` and ``asap7/units.png`` show the placed cells of IHP run 9
+and ASAP7 run 5 coloured by unit, against the floorplan's bands. ``runs/units.py``
 makes them from each kit's final database:
 
 .. code-block:: text

@@ -3,19 +3,19 @@ landfall_asap7,bench_adc_interval_cycles,8
 landfall_asap7,bench_output_interval_cycles,32
 landfall_asap7,bench_power_from_ns,243.3
 landfall_asap7,bench_power_to_ns,101303
-landfall_asap7,cell_area_um2,8343.07
-landfall_asap7,core_area_um2,14668.5
-landfall_asap7,die_area_um2,15210.8
-landfall_asap7,excepted_endpoints,770
+landfall_asap7,cell_area_um2,8384.26
+landfall_asap7,core_area_um2,14611.7
+landfall_asap7,die_area_um2,15153
+landfall_asap7,excepted_endpoints,760
 landfall_asap7,exceptions,10
-landfall_asap7,hold_slack_ns,0.004142
+landfall_asap7,hold_slack_ns,0.005096
 landfall_asap7,max_delays_ns,0.8889
 landfall_asap7,period_ns,0.8889
-landfall_asap7,power_mw,6.96525
-landfall_asap7,setup_slack_ns,0.045666
-landfall_asap7,synth_cells,48780
-landfall_asap7,timed_endpoints,40582
-landfall_asap7,wire_length_um,205230
+landfall_asap7,power_mw,6.96215
+landfall_asap7,setup_slack_ns,0.079623
+landfall_asap7,synth_cells,49067
+landfall_asap7,timed_endpoints,40720
+landfall_asap7,wire_length_um,205282
 landfall_asap7_eco1,bench_adc_interval_cycles,8
 landfall_asap7_eco1,bench_output_interval_cycles,32
 landfall_asap7_eco1,bench_power_from_ns,243.3

@@ -10,7 +10,7 @@ export LANDFALL_SCRIPTS = $(LANDFALL_ROOT)/flow/scripts
 
 # Threads
 # Pinned, so that a rebuild places and routes exactly as before
-export NUM_CORES = 7
+export NUM_CORES = 9
 
 # Design
 # The file list is the design's own, the kit's clock gate included
@@ -30,6 +30,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export HOLD_SLACK_MARGIN = 12
+
+# Slew repair on the routed database, before the final report
+# The limit is the Liberty's default max_transition, in ps.
+export LANDFALL_SLEW_ECO = $(LANDFALL_SCRIPTS)/slew_eco.tcl
+export LANDFALL_SLEW_ECO_LIMIT = 320
+export LANDFALL_SLEW_ECO_MARGIN = 2
 
 # Cells
 # The first threshold named gives the flops and the clock buffers. SLVT is
@@ -51,14 +57,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # Floorplan
 # The final layout fills 58% of the core, which is 1.6 times as wide as high.
-# The outline counts the synthesized cells with their scan flops, and 17%
+# The outline counts the synthesized cells with their scan flops, and 16%
 # more for the tree, hold buffers and repair (59.1% placed to 69% at global
-# route on the first pass). The keep-out along the pins is ten rows (2.7 um)
+# route on the first pass, 7,300 to 8,430 um2 at global route of the release
+# 1.2 RTL). With 17% that RTL's die came to 15,284 um2, over the 15,250 of
+# the specification's limit. The keep-out along the pins is ten rows (2.7 um)
 # deep.
 export PRE_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/floorplan.tcl
 export LANDFALL_UTILIZATION = 58
-export LANDFALL_GROWTH = 17
+export LANDFALL_GROWTH = 16
 export LANDFALL_ASPECT = 1.6
 export LANDFALL_MARGIN_ROWS = 4
 export LANDFALL_PIN_LAYER = M5

@@ -10,7 +10,7 @@ export LANDFALL_SCRIPTS = $(LANDFALL_ROOT)/flow/scripts
 
 # Threads
 # Pinned, so that a rebuild places and routes exactly as before
-export NUM_CORES = 7
+export NUM_CORES = 8
 
 # Design
 # The file list is the design's own, the kit's clock gate included
@@ -23,10 +23,13 @@ export LANDFALL_SDC = $(SDC_FILE)
 # Corners
 # Setup is repaired at the slow corner and hold at both. Synthesis maps
 # against the slow corner, where setup is judged. A hold margin of 0.03 ns
-# left 12 scan hops 36 ps short at sign-off's fast corner.
+# left 12 scan hops 36 ps short at sign-off's fast corner. With 0.08 ns the
+# first layout of the release 1.2 RTL left two scan hops into the clock
+# entry's enable registers 41 and 20 ps short: detailed routing took over
+# 0.1 ns from them against global route's estimate.
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
-export HOLD_SLACK_MARGIN = 0.08
+export HOLD_SLACK_MARGIN = 0.15
 
 # Synthesis
 # The area script of ABC maps for delay, and -noabc keeps the fast adders of
@@ -41,15 +44,17 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # The final layout fills 58% of the core, which is 1.6 times as wide as high.
 # The outline counts the synthesized cells with their scan flops and the
-# buffers and ties that the fanout limit brings, and 8% more for the tree,
+# buffers and ties that the fanout limit brings, and 7% more for the tree,
 # hold buffers and repair: the tree of sg13g2_buf_8 and small delay chains
 # added 7.5% after placement, where the tree of sg13g2_buf_16 had added 13%
 # (run 4, 58.5% routed; the first pass, 58.0% placed to 65.4% routed).
-# The keep-out along the pins is three rows (11.3 um) deep.
+# With 8% the die of the release 1.2 RTL came to 1,998,155 um2, over the
+# 1,990,000 of the specification's limit. The keep-out along the pins is
+# three rows (11.3 um) deep.
 export PRE_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(LANDFALL_SCRIPTS)/floorplan.tcl
 export LANDFALL_UTILIZATION = 58
-export LANDFALL_GROWTH = 8
+export LANDFALL_GROWTH = 7
 export LANDFALL_ASPECT = 1.6
 export LANDFALL_MARGIN_ROWS = 2
 export LANDFALL_PIN_LAYER = Metal4

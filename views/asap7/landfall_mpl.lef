@@ -9,13 +9,13 @@ END UNITS
 MACRO landfall_mpl
   FOREIGN landfall_mpl 0 0 ;
   CLASS BLOCK ;
-  SIZE 155.196 BY 98.01 ;
+  SIZE 155.034 BY 97.74 ;
   PIN adc_i[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  55.872 0 55.896 0.096 ;
+        RECT  55.824 0 55.848 0.096 ;
     END
   END adc_i[0]
   PIN adc_i[1]
@@ -23,7 +23,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.784 0 56.808 0.096 ;
+        RECT  56.736 0 56.76 0.096 ;
     END
   END adc_i[1]
   PIN adc_i[2]
@@ -31,7 +31,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.744 0 57.768 0.096 ;
+        RECT  57.648 0 57.672 0.096 ;
     END
   END adc_i[2]
   PIN adc_i[3]
@@ -39,7 +39,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.656 0 58.68 0.096 ;
+        RECT  58.608 0 58.632 0.096 ;
     END
   END adc_i[3]
   PIN adc_i[4]
@@ -47,7 +47,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.568 0 59.592 0.096 ;
+        RECT  59.52 0 59.544 0.096 ;
     END
   END adc_i[4]
   PIN adc_i[5]
@@ -55,7 +55,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.528 0 60.552 0.096 ;
+        RECT  60.432 0 60.456 0.096 ;
     END
   END adc_i[5]
   PIN adc_i[6]
@@ -63,7 +63,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.44 0 61.464 0.096 ;
+        RECT  61.392 0 61.416 0.096 ;
     END
   END adc_i[6]
   PIN adc_i[7]
@@ -71,7 +71,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.4 0 62.424 0.096 ;
+        RECT  62.304 0 62.328 0.096 ;
     END
   END adc_i[7]
   PIN adc_i[8]
@@ -79,7 +79,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.312 0 63.336 0.096 ;
+        RECT  63.264 0 63.288 0.096 ;
     END
   END adc_i[8]
   PIN adc_i[9]
@@ -87,7 +87,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.224 0 64.248 0.096 ;
+        RECT  64.176 0 64.2 0.096 ;
     END
   END adc_i[9]
   PIN adc_q[0]
@@ -95,7 +95,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.184 0 65.208 0.096 ;
+        RECT  65.088 0 65.112 0.096 ;
     END
   END adc_q[0]
   PIN adc_q[1]
@@ -103,7 +103,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.096 0 66.12 0.096 ;
+        RECT  66.048 0 66.072 0.096 ;
     END
   END adc_q[1]
   PIN adc_q[2]
@@ -111,7 +111,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.056 0 67.08 0.096 ;
+        RECT  66.96 0 66.984 0.096 ;
     END
   END adc_q[2]
   PIN adc_q[3]
@@ -119,7 +119,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.968 0 67.992 0.096 ;
+        RECT  67.872 0 67.896 0.096 ;
     END
   END adc_q[3]
   PIN adc_q[4]
@@ -127,7 +127,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.88 0 68.904 0.096 ;
+        RECT  68.832 0 68.856 0.096 ;
     END
   END adc_q[4]
   PIN adc_q[5]
@@ -135,7 +135,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.84 0 69.864 0.096 ;
+        RECT  69.744 0 69.768 0.096 ;
     END
   END adc_q[5]
   PIN adc_q[6]
@@ -143,7 +143,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  70.752 0 70.776 0.096 ;
+        RECT  70.704 0 70.728 0.096 ;
     END
   END adc_q[6]
   PIN adc_q[7]
@@ -151,7 +151,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  71.712 0 71.736 0.096 ;
+        RECT  71.616 0 71.64 0.096 ;
     END
   END adc_q[7]
   PIN adc_q[8]
@@ -159,7 +159,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  72.624 0 72.648 0.096 ;
+        RECT  72.528 0 72.552 0.096 ;
     END
   END adc_q[8]
   PIN adc_q[9]
@@ -167,7 +167,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.536 0 73.56 0.096 ;
+        RECT  73.488 0 73.512 0.096 ;
     END
   END adc_q[9]
   PIN adc_valid
@@ -175,7 +175,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.496 0 74.52 0.096 ;
+        RECT  74.4 0 74.424 0.096 ;
     END
   END adc_valid
   PIN agc_ctrl[0]
@@ -183,7 +183,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.712 0 125.736 0.096 ;
+        RECT  125.568 0 125.592 0.096 ;
     END
   END agc_ctrl[0]
   PIN agc_ctrl[1]
@@ -191,7 +191,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.248 0 127.272 0.096 ;
+        RECT  127.104 0 127.128 0.096 ;
     END
   END agc_ctrl[1]
   PIN agc_ctrl[2]
@@ -199,7 +199,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.784 0 128.808 0.096 ;
+        RECT  128.688 0 128.712 0.096 ;
     END
   END agc_ctrl[2]
   PIN agc_ctrl[3]
@@ -207,7 +207,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.368 0 130.392 0.096 ;
+        RECT  130.224 0 130.248 0.096 ;
     END
   END agc_ctrl[3]
   PIN cfg_ack
@@ -239,7 +239,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  11.328 0 11.352 0.096 ;
+        RECT  11.28 0 11.304 0.096 ;
     END
   END cfg_addr[2]
   PIN cfg_addr[3]
@@ -279,7 +279,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  16.08 0 16.104 0.096 ;
+        RECT  16.032 0 16.056 0.096 ;
     END
   END cfg_addr[7]
   PIN cfg_clk
@@ -295,7 +295,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.256 0 32.28 0.096 ;
+        RECT  32.208 0 32.232 0.096 ;
     END
   END cfg_rdata[0]
   PIN cfg_rdata[10]
@@ -303,7 +303,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.808 0 41.832 0.096 ;
+        RECT  41.76 0 41.784 0.096 ;
     END
   END cfg_rdata[10]
   PIN cfg_rdata[11]
@@ -311,7 +311,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  42.72 0 42.744 0.096 ;
+        RECT  42.672 0 42.696 0.096 ;
     END
   END cfg_rdata[11]
   PIN cfg_rdata[12]
@@ -319,7 +319,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.68 0 43.704 0.096 ;
+        RECT  43.632 0 43.656 0.096 ;
     END
   END cfg_rdata[12]
   PIN cfg_rdata[13]
@@ -327,7 +327,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.64 0 44.664 0.096 ;
+        RECT  44.592 0 44.616 0.096 ;
     END
   END cfg_rdata[13]
   PIN cfg_rdata[14]
@@ -335,7 +335,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  45.6 0 45.624 0.096 ;
+        RECT  45.552 0 45.576 0.096 ;
     END
   END cfg_rdata[14]
   PIN cfg_rdata[15]
@@ -343,7 +343,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.56 0 46.584 0.096 ;
+        RECT  46.512 0 46.536 0.096 ;
     END
   END cfg_rdata[15]
   PIN cfg_rdata[1]
@@ -351,7 +351,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  33.216 0 33.24 0.096 ;
+        RECT  33.168 0 33.192 0.096 ;
     END
   END cfg_rdata[1]
   PIN cfg_rdata[2]
@@ -359,7 +359,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  34.176 0 34.2 0.096 ;
+        RECT  34.128 0 34.152 0.096 ;
     END
   END cfg_rdata[2]
   PIN cfg_rdata[3]
@@ -367,7 +367,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.136 0 35.16 0.096 ;
+        RECT  35.088 0 35.112 0.096 ;
     END
   END cfg_rdata[3]
   PIN cfg_rdata[4]
@@ -391,7 +391,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  37.968 0 37.992 0.096 ;
+        RECT  37.92 0 37.944 0.096 ;
     END
   END cfg_rdata[6]
   PIN cfg_rdata[7]
@@ -399,7 +399,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.928 0 38.952 0.096 ;
+        RECT  38.88 0 38.904 0.096 ;
     END
   END cfg_rdata[7]
   PIN cfg_rdata[8]
@@ -407,7 +407,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  39.888 0 39.912 0.096 ;
+        RECT  39.84 0 39.864 0.096 ;
     END
   END cfg_rdata[8]
   PIN cfg_rdata[9]
@@ -415,7 +415,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.848 0 40.872 0.096 ;
+        RECT  40.8 0 40.824 0.096 ;
     END
   END cfg_rdata[9]
   PIN cfg_req
@@ -431,7 +431,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  5.616 0 5.64 0.096 ;
+        RECT  5.568 0 5.592 0.096 ;
     END
   END cfg_rst_n
   PIN cfg_wdata[0]
@@ -439,7 +439,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.04 0 17.064 0.096 ;
+        RECT  16.992 0 17.016 0.096 ;
     END
   END cfg_wdata[0]
   PIN cfg_wdata[10]
@@ -447,7 +447,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  26.544 0 26.568 0.096 ;
+        RECT  26.496 0 26.52 0.096 ;
     END
   END cfg_wdata[10]
   PIN cfg_wdata[11]
@@ -455,7 +455,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.504 0 27.528 0.096 ;
+        RECT  27.456 0 27.48 0.096 ;
     END
   END cfg_wdata[11]
   PIN cfg_wdata[12]
@@ -463,7 +463,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.464 0 28.488 0.096 ;
+        RECT  28.416 0 28.44 0.096 ;
     END
   END cfg_wdata[12]
   PIN cfg_wdata[13]
@@ -471,7 +471,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  29.424 0 29.448 0.096 ;
+        RECT  29.376 0 29.4 0.096 ;
     END
   END cfg_wdata[13]
   PIN cfg_wdata[14]
@@ -495,7 +495,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  18 0 18.024 0.096 ;
+        RECT  17.952 0 17.976 0.096 ;
     END
   END cfg_wdata[1]
   PIN cfg_wdata[2]
@@ -527,7 +527,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  21.792 0 21.816 0.096 ;
+        RECT  21.744 0 21.768 0.096 ;
     END
   END cfg_wdata[5]
   PIN cfg_wdata[6]
@@ -535,7 +535,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  22.752 0 22.776 0.096 ;
+        RECT  22.704 0 22.728 0.096 ;
     END
   END cfg_wdata[6]
   PIN cfg_wdata[7]
@@ -543,7 +543,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.712 0 23.736 0.096 ;
+        RECT  23.664 0 23.688 0.096 ;
     END
   END cfg_wdata[7]
   PIN cfg_wdata[8]
@@ -575,7 +575,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  77.568 0 77.592 0.096 ;
+        RECT  77.52 0 77.544 0.096 ;
     END
   END clk
   PIN out_data[0]
@@ -583,7 +583,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.344 0 85.368 0.096 ;
+        RECT  85.248 0 85.272 0.096 ;
     END
   END out_data[0]
   PIN out_data[10]
@@ -591,7 +591,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.008 0 97.032 0.096 ;
+        RECT  96.864 0 96.888 0.096 ;
     END
   END out_data[10]
   PIN out_data[11]
@@ -599,7 +599,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.16 0 98.184 0.096 ;
+        RECT  98.064 0 98.088 0.096 ;
     END
   END out_data[11]
   PIN out_data[12]
@@ -607,7 +607,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.312 0 99.336 0.096 ;
+        RECT  99.216 0 99.24 0.096 ;
     END
   END out_data[12]
   PIN out_data[13]
@@ -615,7 +615,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.464 0 100.488 0.096 ;
+        RECT  100.368 0 100.392 0.096 ;
     END
   END out_data[13]
   PIN out_data[14]
@@ -623,7 +623,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.664 0 101.688 0.096 ;
+        RECT  101.52 0 101.544 0.096 ;
     END
   END out_data[14]
   PIN out_data[15]
@@ -631,7 +631,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.816 0 102.84 0.096 ;
+        RECT  102.72 0 102.744 0.096 ;
     END
   END out_data[15]
   PIN out_data[16]
@@ -639,7 +639,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.968 0 103.992 0.096 ;
+        RECT  103.872 0 103.896 0.096 ;
     END
   END out_data[16]
   PIN out_data[17]
@@ -647,7 +647,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.12 0 105.144 0.096 ;
+        RECT  105.024 0 105.048 0.096 ;
     END
   END out_data[17]
   PIN out_data[18]
@@ -655,7 +655,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.32 0 106.344 0.096 ;
+        RECT  106.176 0 106.2 0.096 ;
     END
   END out_data[18]
   PIN out_data[19]
@@ -663,7 +663,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  107.472 0 107.496 0.096 ;
+        RECT  107.328 0 107.352 0.096 ;
     END
   END out_data[19]
   PIN out_data[1]
@@ -671,7 +671,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.496 0 86.52 0.096 ;
+        RECT  86.4 0 86.424 0.096 ;
     END
   END out_data[1]
   PIN out_data[20]
@@ -679,7 +679,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  108.624 0 108.648 0.096 ;
+        RECT  108.528 0 108.552 0.096 ;
     END
   END out_data[20]
   PIN out_data[21]
@@ -687,7 +687,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  109.776 0 109.8 0.096 ;
+        RECT  109.68 0 109.704 0.096 ;
     END
   END out_data[21]
   PIN out_data[22]
@@ -695,7 +695,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  110.976 0 111 0.096 ;
+        RECT  110.832 0 110.856 0.096 ;
     END
   END out_data[22]
   PIN out_data[23]
@@ -703,7 +703,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  112.128 0 112.152 0.096 ;
+        RECT  111.984 0 112.008 0.096 ;
     END
   END out_data[23]
   PIN out_data[24]
@@ -711,7 +711,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  113.28 0 113.304 0.096 ;
+        RECT  113.184 0 113.208 0.096 ;
     END
   END out_data[24]
   PIN out_data[25]
@@ -719,7 +719,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  114.432 0 114.456 0.096 ;
+        RECT  114.336 0 114.36 0.096 ;
     END
   END out_data[25]
   PIN out_data[26]
@@ -727,7 +727,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.632 0 115.656 0.096 ;
+        RECT  115.488 0 115.512 0.096 ;
     END
   END out_data[26]
   PIN out_data[27]
@@ -735,7 +735,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  116.784 0 116.808 0.096 ;
+        RECT  116.64 0 116.664 0.096 ;
     END
   END out_data[27]
   PIN out_data[28]
@@ -743,7 +743,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.936 0 117.96 0.096 ;
+        RECT  117.792 0 117.816 0.096 ;
     END
   END out_data[28]
   PIN out_data[29]
@@ -751,7 +751,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.088 0 119.112 0.096 ;
+        RECT  118.992 0 119.016 0.096 ;
     END
   END out_data[29]
   PIN out_data[2]
@@ -759,7 +759,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.696 0 87.72 0.096 ;
+        RECT  87.6 0 87.624 0.096 ;
     END
   END out_data[2]
   PIN out_data[30]
@@ -767,7 +767,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.288 0 120.312 0.096 ;
+        RECT  120.144 0 120.168 0.096 ;
     END
   END out_data[30]
   PIN out_data[31]
@@ -775,7 +775,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.44 0 121.464 0.096 ;
+        RECT  121.296 0 121.32 0.096 ;
     END
   END out_data[31]
   PIN out_data[3]
@@ -783,7 +783,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.848 0 88.872 0.096 ;
+        RECT  88.752 0 88.776 0.096 ;
     END
   END out_data[3]
   PIN out_data[4]
@@ -791,7 +791,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90 0 90.024 0.096 ;
+        RECT  89.904 0 89.928 0.096 ;
     END
   END out_data[4]
   PIN out_data[5]
@@ -799,7 +799,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.152 0 91.176 0.096 ;
+        RECT  91.056 0 91.08 0.096 ;
     END
   END out_data[5]
   PIN out_data[6]
@@ -807,7 +807,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  92.352 0 92.376 0.096 ;
+        RECT  92.256 0 92.28 0.096 ;
     END
   END out_data[6]
   PIN out_data[7]
@@ -815,7 +815,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  93.504 0 93.528 0.096 ;
+        RECT  93.408 0 93.432 0.096 ;
     END
   END out_data[7]
   PIN out_data[8]
@@ -823,7 +823,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.656 0 94.68 0.096 ;
+        RECT  94.56 0 94.584 0.096 ;
     END
   END out_data[8]
   PIN out_data[9]
@@ -831,7 +831,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.808 0 95.832 0.096 ;
+        RECT  95.712 0 95.736 0.096 ;
     END
   END out_data[9]
   PIN out_valid
@@ -839,7 +839,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  122.592 0 122.616 0.096 ;
+        RECT  122.448 0 122.472 0.096 ;
     END
   END out_valid
   PIN rst_n
@@ -847,7 +847,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.152 0 79.176 0.096 ;
+        RECT  79.056 0 79.08 0.096 ;
     END
   END rst_n
   PIN scan_en
@@ -855,7 +855,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.032 0 136.056 0.096 ;
+        RECT  135.888 0 135.912 0.096 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -863,7 +863,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.04 0 137.064 0.096 ;
+        RECT  136.896 0 136.92 0.096 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -871,7 +871,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138 0 138.024 0.096 ;
+        RECT  137.856 0 137.88 0.096 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -879,7 +879,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.008 0 139.032 0.096 ;
+        RECT  138.864 0 138.888 0.096 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -887,7 +887,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.016 0 140.04 0.096 ;
+        RECT  139.872 0 139.896 0.096 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -895,7 +895,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.024 0 141.048 0.096 ;
+        RECT  140.88 0 140.904 0.096 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -903,7 +903,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.032 0 142.056 0.096 ;
+        RECT  141.888 0 141.912 0.096 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -911,7 +911,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.04 0 143.064 0.096 ;
+        RECT  142.896 0 142.92 0.096 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -919,7 +919,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.048 0 144.072 0.096 ;
+        RECT  143.904 0 143.928 0.096 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -927,7 +927,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.056 0 145.08 0.096 ;
+        RECT  144.912 0 144.936 0.096 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -935,7 +935,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.064 0 146.088 0.096 ;
+        RECT  145.92 0 145.944 0.096 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -943,7 +943,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.072 0 147.096 0.096 ;
+        RECT  146.928 0 146.952 0.096 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -951,7 +951,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.08 0 148.104 0.096 ;
+        RECT  147.888 0 147.912 0.096 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -959,7 +959,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.088 0 149.112 0.096 ;
+        RECT  148.896 0 148.92 0.096 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -967,7 +967,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.048 0 150.072 0.096 ;
+        RECT  149.904 0 149.928 0.096 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -975,7 +975,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.056 0 151.08 0.096 ;
+        RECT  150.912 0 150.936 0.096 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -983,7 +983,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.064 0 152.088 0.096 ;
+        RECT  151.92 0 151.944 0.096 ;
     END
   END scan_out[7]
   PIN test_mode
@@ -991,7 +991,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.024 0 135.048 0.096 ;
+        RECT  134.88 0 134.904 0.096 ;
     END
   END test_mode
   PIN VSS
@@ -999,54 +999,54 @@ MACRO landfall_mpl
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  152.78 97.97 154.38 98.01 ;
+        RECT  152.78 97.7 154.38 97.74 ;
         RECT  152.78 0 154.38 0.04 ;
-        RECT  152.78 0 154.38 98.01 ;
-        RECT  142.78 97.97 144.38 98.01 ;
+        RECT  152.78 0 154.38 97.74 ;
+        RECT  142.78 97.7 144.38 97.74 ;
         RECT  142.78 0 144.38 0.04 ;
-        RECT  142.78 0 144.38 98.01 ;
-        RECT  132.78 97.97 134.38 98.01 ;
+        RECT  142.78 0 144.38 97.74 ;
+        RECT  132.78 97.7 134.38 97.74 ;
         RECT  132.78 0 134.38 0.04 ;
-        RECT  132.78 0 134.38 98.01 ;
-        RECT  122.78 97.97 124.38 98.01 ;
+        RECT  132.78 0 134.38 97.74 ;
+        RECT  122.78 97.7 124.38 97.74 ;
         RECT  122.78 0 124.38 0.04 ;
-        RECT  122.78 0 124.38 98.01 ;
-        RECT  112.78 97.97 114.38 98.01 ;
+        RECT  122.78 0 124.38 97.74 ;
+        RECT  112.78 97.7 114.38 97.74 ;
         RECT  112.78 0 114.38 0.04 ;
-        RECT  112.78 0 114.38 98.01 ;
-        RECT  102.78 97.97 104.38 98.01 ;
+        RECT  112.78 0 114.38 97.74 ;
+        RECT  102.78 97.7 104.38 97.74 ;
         RECT  102.78 0 104.38 0.04 ;
-        RECT  102.78 0 104.38 98.01 ;
-        RECT  92.78 97.97 94.38 98.01 ;
+        RECT  102.78 0 104.38 97.74 ;
+        RECT  92.78 97.7 94.38 97.74 ;
         RECT  92.78 0 94.38 0.04 ;
-        RECT  92.78 0 94.38 98.01 ;
-        RECT  82.78 97.97 84.38 98.01 ;
+        RECT  92.78 0 94.38 97.74 ;
+        RECT  82.78 97.7 84.38 97.74 ;
         RECT  82.78 0 84.38 0.04 ;
-        RECT  82.78 0 84.38 98.01 ;
-        RECT  72.78 97.97 74.38 98.01 ;
+        RECT  82.78 0 84.38 97.74 ;
+        RECT  72.78 97.7 74.38 97.74 ;
         RECT  72.78 0 74.38 0.04 ;
-        RECT  72.78 0 74.38 98.01 ;
-        RECT  62.78 97.97 64.38 98.01 ;
+        RECT  72.78 0 74.38 97.74 ;
+        RECT  62.78 97.7 64.38 97.74 ;
         RECT  62.78 0 64.38 0.04 ;
-        RECT  62.78 0 64.38 98.01 ;
-        RECT  52.78 97.97 54.38 98.01 ;
+        RECT  62.78 0 64.38 97.74 ;
+        RECT  52.78 97.7 54.38 97.74 ;
         RECT  52.78 0 54.38 0.04 ;
-        RECT  52.78 0 54.38 98.01 ;
-        RECT  42.78 97.97 44.38 98.01 ;
+        RECT  52.78 0 54.38 97.74 ;
+        RECT  42.78 97.7 44.38 97.74 ;
         RECT  42.78 0 44.38 0.04 ;
-        RECT  42.78 0 44.38 98.01 ;
-        RECT  32.78 97.97 34.38 98.01 ;
+        RECT  42.78 0 44.38 97.74 ;
+        RECT  32.78 97.7 34.38 97.74 ;
         RECT  32.78 0 34.38 0.04 ;
-        RECT  32.78 0 34.38 98.01 ;
-        RECT  22.78 97.97 24.38 98.01 ;
+        RECT  32.78 0 34.38 97.74 ;
+        RECT  22.78 97.7 24.38 97.74 ;
         RECT  22.78 0 24.38 0.04 ;
-        RECT  22.78 0 24.38 98.01 ;
-        RECT  12.78 97.97 14.38 98.01 ;
+        RECT  22.78 0 24.38 97.74 ;
+        RECT  12.78 97.7 14.38 97.74 ;
         RECT  12.78 0 14.38 0.04 ;
-        RECT  12.78 0 14.38 98.01 ;
-        RECT  2.78 97.97 4.38 98.01 ;
+        RECT  12.78 0 14.38 97.74 ;
+        RECT  2.78 97.7 4.38 97.74 ;
         RECT  2.78 0 4.38 0.04 ;
-        RECT  2.78 0 4.38 98.01 ;
+        RECT  2.78 0 4.38 97.74 ;
     END
   END VSS
   PIN VDD
@@ -1054,84 +1054,84 @@ MACRO landfall_mpl
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  147.78 97.97 149.38 98.01 ;
+        RECT  147.78 97.7 149.38 97.74 ;
         RECT  147.78 0 149.38 0.04 ;
-        RECT  147.78 0 149.38 98.01 ;
-        RECT  137.78 97.97 139.38 98.01 ;
+        RECT  147.78 0 149.38 97.74 ;
+        RECT  137.78 97.7 139.38 97.74 ;
         RECT  137.78 0 139.38 0.04 ;
-        RECT  137.78 0 139.38 98.01 ;
-        RECT  127.78 97.97 129.38 98.01 ;
+        RECT  137.78 0 139.38 97.74 ;
+        RECT  127.78 97.7 129.38 97.74 ;
         RECT  127.78 0 129.38 0.04 ;
-        RECT  127.78 0 129.38 98.01 ;
-        RECT  117.78 97.97 119.38 98.01 ;
+        RECT  127.78 0 129.38 97.74 ;
+        RECT  117.78 97.7 119.38 97.74 ;
         RECT  117.78 0 119.38 0.04 ;
-        RECT  117.78 0 119.38 98.01 ;
-        RECT  107.78 97.97 109.38 98.01 ;
+        RECT  117.78 0 119.38 97.74 ;
+        RECT  107.78 97.7 109.38 97.74 ;
         RECT  107.78 0 109.38 0.04 ;
-        RECT  107.78 0 109.38 98.01 ;
-        RECT  97.78 97.97 99.38 98.01 ;
+        RECT  107.78 0 109.38 97.74 ;
+        RECT  97.78 97.7 99.38 97.74 ;
         RECT  97.78 0 99.38 0.04 ;
-        RECT  97.78 0 99.38 98.01 ;
-        RECT  87.78 97.97 89.38 98.01 ;
+        RECT  97.78 0 99.38 97.74 ;
+        RECT  87.78 97.7 89.38 97.74 ;
         RECT  87.78 0 89.38 0.04 ;
-        RECT  87.78 0 89.38 98.01 ;
-        RECT  77.78 97.97 79.38 98.01 ;
+        RECT  87.78 0 89.38 97.74 ;
+        RECT  77.78 97.7 79.38 97.74 ;
         RECT  77.78 0 79.38 0.04 ;
-        RECT  77.78 0 79.38 98.01 ;
-        RECT  67.78 97.97 69.38 98.01 ;
+        RECT  77.78 0 79.38 97.74 ;
+        RECT  67.78 97.7 69.38 97.74 ;
         RECT  67.78 0 69.38 0.04 ;
-        RECT  67.78 0 69.38 98.01 ;
-        RECT  57.78 97.97 59.38 98.01 ;
+        RECT  67.78 0 69.38 97.74 ;
+        RECT  57.78 97.7 59.38 97.74 ;
         RECT  57.78 0 59.38 0.04 ;
-        RECT  57.78 0 59.38 98.01 ;
-        RECT  47.78 97.97 49.38 98.01 ;
+        RECT  57.78 0 59.38 97.74 ;
+        RECT  47.78 97.7 49.38 97.74 ;
         RECT  47.78 0 49.38 0.04 ;
-        RECT  47.78 0 49.38 98.01 ;
-        RECT  37.78 97.97 39.38 98.01 ;
+        RECT  47.78 0 49.38 97.74 ;
+        RECT  37.78 97.7 39.38 97.74 ;
         RECT  37.78 0 39.38 0.04 ;
-        RECT  37.78 0 39.38 98.01 ;
-        RECT  27.78 97.97 29.38 98.01 ;
+        RECT  37.78 0 39.38 97.74 ;
+        RECT  27.78 97.7 29.38 97.74 ;
         RECT  27.78 0 29.38 0.04 ;
-        RECT  27.78 0 29.38 98.01 ;
-        RECT  17.78 97.97 19.38 98.01 ;
+        RECT  27.78 0 29.38 97.74 ;
+        RECT  17.78 97.7 19.38 97.74 ;
         RECT  17.78 0 19.38 0.04 ;
-        RECT  17.78 0 19.38 98.01 ;
-        RECT  7.78 97.97 9.38 98.01 ;
+        RECT  17.78 0 19.38 97.74 ;
+        RECT  7.78 97.7 9.38 97.74 ;
         RECT  7.78 0 9.38 0.04 ;
-        RECT  7.78 0 9.38 98.01 ;
+        RECT  7.78 0 9.38 97.74 ;
     END
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER LVTP ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER RVTN ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER RVTP ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER SLVTN ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER SLVTP ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER M1 ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER M2 ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER M3 ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER M4 ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER M5 ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER M6 ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER M7 ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER M8 ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
     LAYER M9 ;
-     RECT  1.08 0 154.38 98.01 ;
+     RECT  1.08 0 154.38 97.74 ;
   END
 END landfall_mpl
 END LIBRARY

@@ -9,13 +9,13 @@ END UNITS
 MACRO landfall_mpl
   FOREIGN landfall_mpl 0 0 ;
   CLASS BLOCK ;
-  SIZE 1774.08 BY 1118.88 ;
+  SIZE 1775.52 BY 1115.1 ;
   PIN adc_i[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  638.78 0 638.98 0.96 ;
+        RECT  639.26 0 639.46 0.96 ;
     END
   END adc_i[0]
   PIN adc_i[1]
@@ -23,7 +23,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  649.34 0 649.54 0.96 ;
+        RECT  649.82 0 650.02 0.96 ;
     END
   END adc_i[1]
   PIN adc_i[2]
@@ -31,7 +31,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  659.9 0 660.1 0.96 ;
+        RECT  660.38 0 660.58 0.96 ;
     END
   END adc_i[2]
   PIN adc_i[3]
@@ -39,7 +39,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  670.46 0 670.66 0.96 ;
+        RECT  670.94 0 671.14 0.96 ;
     END
   END adc_i[3]
   PIN adc_i[4]
@@ -47,7 +47,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  681.02 0 681.22 0.96 ;
+        RECT  681.5 0 681.7 0.96 ;
     END
   END adc_i[4]
   PIN adc_i[5]
@@ -55,7 +55,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  691.58 0 691.78 0.96 ;
+        RECT  692.54 0 692.74 0.96 ;
     END
   END adc_i[5]
   PIN adc_i[6]
@@ -63,7 +63,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  702.62 0 702.82 0.96 ;
+        RECT  703.1 0 703.3 0.96 ;
     END
   END adc_i[6]
   PIN adc_i[7]
@@ -71,7 +71,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  713.18 0 713.38 0.96 ;
+        RECT  713.66 0 713.86 0.96 ;
     END
   END adc_i[7]
   PIN adc_i[8]
@@ -79,7 +79,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  723.74 0 723.94 0.96 ;
+        RECT  724.22 0 724.42 0.96 ;
     END
   END adc_i[8]
   PIN adc_i[9]
@@ -87,7 +87,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  734.3 0 734.5 0.96 ;
+        RECT  734.78 0 734.98 0.96 ;
     END
   END adc_i[9]
   PIN adc_q[0]
@@ -95,7 +95,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  744.86 0 745.06 0.96 ;
+        RECT  745.82 0 746.02 0.96 ;
     END
   END adc_q[0]
   PIN adc_q[1]
@@ -103,7 +103,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  755.42 0 755.62 0.96 ;
+        RECT  756.38 0 756.58 0.96 ;
     END
   END adc_q[1]
   PIN adc_q[2]
@@ -111,7 +111,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  766.46 0 766.66 0.96 ;
+        RECT  766.94 0 767.14 0.96 ;
     END
   END adc_q[2]
   PIN adc_q[3]
@@ -119,7 +119,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  777.02 0 777.22 0.96 ;
+        RECT  777.5 0 777.7 0.96 ;
     END
   END adc_q[3]
   PIN adc_q[4]
@@ -127,7 +127,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  787.58 0 787.78 0.96 ;
+        RECT  788.06 0 788.26 0.96 ;
     END
   END adc_q[4]
   PIN adc_q[5]
@@ -135,7 +135,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  798.14 0 798.34 0.96 ;
+        RECT  799.1 0 799.3 0.96 ;
     END
   END adc_q[5]
   PIN adc_q[6]
@@ -143,7 +143,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  808.7 0 808.9 0.96 ;
+        RECT  809.66 0 809.86 0.96 ;
     END
   END adc_q[6]
   PIN adc_q[7]
@@ -151,7 +151,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  819.74 0 819.94 0.96 ;
+        RECT  820.22 0 820.42 0.96 ;
     END
   END adc_q[7]
   PIN adc_q[8]
@@ -159,7 +159,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  830.3 0 830.5 0.96 ;
+        RECT  830.78 0 830.98 0.96 ;
     END
   END adc_q[8]
   PIN adc_q[9]
@@ -167,7 +167,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  840.86 0 841.06 0.96 ;
+        RECT  841.34 0 841.54 0.96 ;
     END
   END adc_q[9]
   PIN adc_valid
@@ -175,7 +175,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  851.42 0 851.62 0.96 ;
+        RECT  852.38 0 852.58 0.96 ;
     END
   END adc_valid
   PIN agc_ctrl[0]
@@ -183,7 +183,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1437.02 0 1437.22 0.96 ;
+        RECT  1437.98 0 1438.18 0.96 ;
     END
   END agc_ctrl[0]
   PIN agc_ctrl[1]
@@ -191,7 +191,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1454.78 0 1454.98 0.96 ;
+        RECT  1455.74 0 1455.94 0.96 ;
     END
   END agc_ctrl[1]
   PIN agc_ctrl[2]
@@ -199,7 +199,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1472.54 0 1472.74 0.96 ;
+        RECT  1473.5 0 1473.7 0.96 ;
     END
   END agc_ctrl[2]
   PIN agc_ctrl[3]
@@ -207,7 +207,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1490.3 0 1490.5 0.96 ;
+        RECT  1491.26 0 1491.46 0.96 ;
     END
   END agc_ctrl[3]
   PIN cfg_ack
@@ -247,7 +247,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  140.06 0 140.26 0.96 ;
+        RECT  140.54 0 140.74 0.96 ;
     END
   END cfg_addr[3]
   PIN cfg_addr[4]
@@ -271,7 +271,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  172.7 0 172.9 0.96 ;
+        RECT  173.18 0 173.38 0.96 ;
     END
   END cfg_addr[6]
   PIN cfg_addr[7]
@@ -303,7 +303,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  477.5 0 477.7 0.96 ;
+        RECT  477.98 0 478.18 0.96 ;
     END
   END cfg_rdata[10]
   PIN cfg_rdata[11]
@@ -311,7 +311,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  488.54 0 488.74 0.96 ;
+        RECT  489.02 0 489.22 0.96 ;
     END
   END cfg_rdata[11]
   PIN cfg_rdata[12]
@@ -319,7 +319,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  499.58 0 499.78 0.96 ;
+        RECT  500.06 0 500.26 0.96 ;
     END
   END cfg_rdata[12]
   PIN cfg_rdata[13]
@@ -327,7 +327,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  510.14 0 510.34 0.96 ;
+        RECT  510.62 0 510.82 0.96 ;
     END
   END cfg_rdata[13]
   PIN cfg_rdata[14]
@@ -335,7 +335,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  521.18 0 521.38 0.96 ;
+        RECT  521.66 0 521.86 0.96 ;
     END
   END cfg_rdata[14]
   PIN cfg_rdata[15]
@@ -343,7 +343,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  532.22 0 532.42 0.96 ;
+        RECT  532.7 0 532.9 0.96 ;
     END
   END cfg_rdata[15]
   PIN cfg_rdata[1]
@@ -351,7 +351,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  379.58 0 379.78 0.96 ;
+        RECT  380.06 0 380.26 0.96 ;
     END
   END cfg_rdata[1]
   PIN cfg_rdata[2]
@@ -359,7 +359,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  390.62 0 390.82 0.96 ;
+        RECT  391.1 0 391.3 0.96 ;
     END
   END cfg_rdata[2]
   PIN cfg_rdata[3]
@@ -375,7 +375,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  412.22 0 412.42 0.96 ;
+        RECT  412.7 0 412.9 0.96 ;
     END
   END cfg_rdata[4]
   PIN cfg_rdata[5]
@@ -383,7 +383,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  423.26 0 423.46 0.96 ;
+        RECT  423.74 0 423.94 0.96 ;
     END
   END cfg_rdata[5]
   PIN cfg_rdata[6]
@@ -399,7 +399,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  444.86 0 445.06 0.96 ;
+        RECT  445.34 0 445.54 0.96 ;
     END
   END cfg_rdata[7]
   PIN cfg_rdata[8]
@@ -407,7 +407,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  455.9 0 456.1 0.96 ;
+        RECT  456.38 0 456.58 0.96 ;
     END
   END cfg_rdata[8]
   PIN cfg_rdata[9]
@@ -415,7 +415,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  466.94 0 467.14 0.96 ;
+        RECT  467.42 0 467.62 0.96 ;
     END
   END cfg_rdata[9]
   PIN cfg_req
@@ -455,7 +455,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  314.3 0 314.5 0.96 ;
+        RECT  314.78 0 314.98 0.96 ;
     END
   END cfg_wdata[11]
   PIN cfg_wdata[12]
@@ -479,7 +479,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  346.94 0 347.14 0.96 ;
+        RECT  347.42 0 347.62 0.96 ;
     END
   END cfg_wdata[14]
   PIN cfg_wdata[15]
@@ -487,7 +487,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  357.98 0 358.18 0.96 ;
+        RECT  358.46 0 358.66 0.96 ;
     END
   END cfg_wdata[15]
   PIN cfg_wdata[1]
@@ -495,7 +495,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  205.34 0 205.54 0.96 ;
+        RECT  205.82 0 206.02 0.96 ;
     END
   END cfg_wdata[1]
   PIN cfg_wdata[2]
@@ -519,7 +519,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  237.98 0 238.18 0.96 ;
+        RECT  238.46 0 238.66 0.96 ;
     END
   END cfg_wdata[4]
   PIN cfg_wdata[5]
@@ -527,7 +527,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  249.02 0 249.22 0.96 ;
+        RECT  249.5 0 249.7 0.96 ;
     END
   END cfg_wdata[5]
   PIN cfg_wdata[6]
@@ -543,7 +543,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  270.62 0 270.82 0.96 ;
+        RECT  271.1 0 271.3 0.96 ;
     END
   END cfg_wdata[7]
   PIN cfg_wdata[8]
@@ -551,7 +551,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  281.66 0 281.86 0.96 ;
+        RECT  282.14 0 282.34 0.96 ;
     END
   END cfg_wdata[8]
   PIN cfg_wdata[9]
@@ -575,7 +575,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  886.94 0 887.14 0.96 ;
+        RECT  887.9 0 888.1 0.96 ;
     END
   END clk
   PIN out_data[0]
@@ -583,7 +583,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  975.74 0 975.94 0.96 ;
+        RECT  976.22 0 976.42 0.96 ;
     END
   END out_data[0]
   PIN out_data[10]
@@ -591,7 +591,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1108.7 0 1108.9 0.96 ;
+        RECT  1109.66 0 1109.86 0.96 ;
     END
   END out_data[10]
   PIN out_data[11]
@@ -599,7 +599,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1122.14 0 1122.34 0.96 ;
+        RECT  1123.1 0 1123.3 0.96 ;
     END
   END out_data[11]
   PIN out_data[12]
@@ -607,7 +607,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1135.1 0 1135.3 0.96 ;
+        RECT  1136.06 0 1136.26 0.96 ;
     END
   END out_data[12]
   PIN out_data[13]
@@ -615,7 +615,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1148.54 0 1148.74 0.96 ;
+        RECT  1149.5 0 1149.7 0.96 ;
     END
   END out_data[13]
   PIN out_data[14]
@@ -623,7 +623,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1161.98 0 1162.18 0.96 ;
+        RECT  1162.94 0 1163.14 0.96 ;
     END
   END out_data[14]
   PIN out_data[15]
@@ -631,7 +631,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1175.42 0 1175.62 0.96 ;
+        RECT  1176.38 0 1176.58 0.96 ;
     END
   END out_data[15]
   PIN out_data[16]
@@ -639,7 +639,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1188.38 0 1188.58 0.96 ;
+        RECT  1189.34 0 1189.54 0.96 ;
     END
   END out_data[16]
   PIN out_data[17]
@@ -647,7 +647,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1201.82 0 1202.02 0.96 ;
+        RECT  1202.78 0 1202.98 0.96 ;
     END
   END out_data[17]
   PIN out_data[18]
@@ -655,7 +655,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1215.26 0 1215.46 0.96 ;
+        RECT  1216.22 0 1216.42 0.96 ;
     END
   END out_data[18]
   PIN out_data[19]
@@ -663,7 +663,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1228.22 0 1228.42 0.96 ;
+        RECT  1229.66 0 1229.86 0.96 ;
     END
   END out_data[19]
   PIN out_data[1]
@@ -671,7 +671,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  989.18 0 989.38 0.96 ;
+        RECT  989.66 0 989.86 0.96 ;
     END
   END out_data[1]
   PIN out_data[20]
@@ -679,7 +679,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1241.66 0 1241.86 0.96 ;
+        RECT  1242.62 0 1242.82 0.96 ;
     END
   END out_data[20]
   PIN out_data[21]
@@ -687,7 +687,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1255.1 0 1255.3 0.96 ;
+        RECT  1256.06 0 1256.26 0.96 ;
     END
   END out_data[21]
   PIN out_data[22]
@@ -695,7 +695,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1268.54 0 1268.74 0.96 ;
+        RECT  1269.5 0 1269.7 0.96 ;
     END
   END out_data[22]
   PIN out_data[23]
@@ -703,7 +703,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1281.5 0 1281.7 0.96 ;
+        RECT  1282.94 0 1283.14 0.96 ;
     END
   END out_data[23]
   PIN out_data[24]
@@ -711,7 +711,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1294.94 0 1295.14 0.96 ;
+        RECT  1295.9 0 1296.1 0.96 ;
     END
   END out_data[24]
   PIN out_data[25]
@@ -719,7 +719,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1308.38 0 1308.58 0.96 ;
+        RECT  1309.34 0 1309.54 0.96 ;
     END
   END out_data[25]
   PIN out_data[26]
@@ -727,7 +727,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1321.82 0 1322.02 0.96 ;
+        RECT  1322.78 0 1322.98 0.96 ;
     END
   END out_data[26]
   PIN out_data[27]
@@ -735,7 +735,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1334.78 0 1334.98 0.96 ;
+        RECT  1335.74 0 1335.94 0.96 ;
     END
   END out_data[27]
   PIN out_data[28]
@@ -743,7 +743,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1348.22 0 1348.42 0.96 ;
+        RECT  1349.18 0 1349.38 0.96 ;
     END
   END out_data[28]
   PIN out_data[29]
@@ -751,7 +751,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1361.66 0 1361.86 0.96 ;
+        RECT  1362.62 0 1362.82 0.96 ;
     END
   END out_data[29]
   PIN out_data[2]
@@ -759,7 +759,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1002.14 0 1002.34 0.96 ;
+        RECT  1003.1 0 1003.3 0.96 ;
     END
   END out_data[2]
   PIN out_data[30]
@@ -767,7 +767,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1374.62 0 1374.82 0.96 ;
+        RECT  1376.06 0 1376.26 0.96 ;
     END
   END out_data[30]
   PIN out_data[31]
@@ -775,7 +775,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1388.06 0 1388.26 0.96 ;
+        RECT  1389.02 0 1389.22 0.96 ;
     END
   END out_data[31]
   PIN out_data[3]
@@ -783,7 +783,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1015.58 0 1015.78 0.96 ;
+        RECT  1016.54 0 1016.74 0.96 ;
     END
   END out_data[3]
   PIN out_data[4]
@@ -791,7 +791,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1029.02 0 1029.22 0.96 ;
+        RECT  1029.5 0 1029.7 0.96 ;
     END
   END out_data[4]
   PIN out_data[5]
@@ -799,7 +799,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1041.98 0 1042.18 0.96 ;
+        RECT  1042.94 0 1043.14 0.96 ;
     END
   END out_data[5]
   PIN out_data[6]
@@ -807,7 +807,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1055.42 0 1055.62 0.96 ;
+        RECT  1056.38 0 1056.58 0.96 ;
     END
   END out_data[6]
   PIN out_data[7]
@@ -815,7 +815,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1068.86 0 1069.06 0.96 ;
+        RECT  1069.82 0 1070.02 0.96 ;
     END
   END out_data[7]
   PIN out_data[8]
@@ -823,7 +823,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1082.3 0 1082.5 0.96 ;
+        RECT  1082.78 0 1082.98 0.96 ;
     END
   END out_data[8]
   PIN out_data[9]
@@ -831,7 +831,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1095.26 0 1095.46 0.96 ;
+        RECT  1096.22 0 1096.42 0.96 ;
     END
   END out_data[9]
   PIN out_valid
@@ -839,7 +839,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1401.5 0 1401.7 0.96 ;
+        RECT  1402.46 0 1402.66 0.96 ;
     END
   END out_valid
   PIN rst_n
@@ -847,7 +847,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  904.7 0 904.9 0.96 ;
+        RECT  905.18 0 905.38 0.96 ;
     END
   END rst_n
   PIN scan_en
@@ -855,7 +855,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1554.62 0 1554.82 0.96 ;
+        RECT  1556.06 0 1556.26 0.96 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -863,7 +863,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1566.14 0 1566.34 0.96 ;
+        RECT  1567.58 0 1567.78 0.96 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -871,7 +871,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1577.66 0 1577.86 0.96 ;
+        RECT  1579.1 0 1579.3 0.96 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -879,7 +879,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1589.18 0 1589.38 0.96 ;
+        RECT  1590.62 0 1590.82 0.96 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -887,7 +887,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1600.7 0 1600.9 0.96 ;
+        RECT  1602.14 0 1602.34 0.96 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -895,7 +895,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1612.22 0 1612.42 0.96 ;
+        RECT  1613.66 0 1613.86 0.96 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -903,7 +903,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1623.74 0 1623.94 0.96 ;
+        RECT  1625.18 0 1625.38 0.96 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -911,7 +911,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1635.26 0 1635.46 0.96 ;
+        RECT  1636.7 0 1636.9 0.96 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -919,7 +919,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1646.78 0 1646.98 0.96 ;
+        RECT  1648.22 0 1648.42 0.96 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -927,7 +927,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1658.3 0 1658.5 0.96 ;
+        RECT  1659.26 0 1659.46 0.96 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -935,7 +935,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1669.82 0 1670.02 0.96 ;
+        RECT  1670.78 0 1670.98 0.96 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -943,7 +943,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1681.34 0 1681.54 0.96 ;
+        RECT  1682.3 0 1682.5 0.96 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -951,7 +951,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1692.38 0 1692.58 0.96 ;
+        RECT  1693.82 0 1694.02 0.96 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -959,7 +959,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1703.9 0 1704.1 0.96 ;
+        RECT  1705.34 0 1705.54 0.96 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -967,7 +967,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1715.42 0 1715.62 0.96 ;
+        RECT  1716.86 0 1717.06 0.96 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -975,7 +975,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1726.94 0 1727.14 0.96 ;
+        RECT  1728.38 0 1728.58 0.96 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -983,7 +983,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1738.46 0 1738.66 0.96 ;
+        RECT  1739.9 0 1740.1 0.96 ;
     END
   END scan_out[7]
   PIN test_mode
@@ -991,7 +991,7 @@ MACRO landfall_mpl
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1543.58 0 1543.78 0.96 ;
+        RECT  1544.54 0 1544.74 0.96 ;
     END
   END test_mode
   PIN VSS
@@ -999,78 +999,78 @@ MACRO landfall_mpl
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT  1745.38 1117.24 1747.58 1118.88 ;
+        RECT  1745.38 1113.46 1747.58 1115.1 ;
         RECT  1745.38 0 1747.58 1.64 ;
-        RECT  1745.38 0 1747.58 1118.88 ;
-        RECT  1644.58 1117.24 1646.78 1118.88 ;
+        RECT  1745.38 0 1747.58 1115.1 ;
+        RECT  1644.58 1113.46 1646.78 1115.1 ;
         RECT  1644.58 0 1646.78 1.64 ;
-        RECT  1644.58 0 1646.78 1118.88 ;
-        RECT  1543.78 1117.24 1545.98 1118.88 ;
+        RECT  1644.58 0 1646.78 1115.1 ;
+        RECT  1543.78 1113.46 1545.98 1115.1 ;
         RECT  1543.78 0 1545.98 1.64 ;
-        RECT  1543.78 0 1545.98 1118.88 ;
-        RECT  1442.98 1117.24 1445.18 1118.88 ;
+        RECT  1543.78 0 1545.98 1115.1 ;
+        RECT  1442.98 1113.46 1445.18 1115.1 ;
         RECT  1442.98 0 1445.18 1.64 ;
-        RECT  1442.98 0 1445.18 1118.88 ;
-        RECT  1342.18 1117.24 1344.38 1118.88 ;
+        RECT  1442.98 0 1445.18 1115.1 ;
+        RECT  1342.18 1113.46 1344.38 1115.1 ;
         RECT  1342.18 0 1344.38 1.64 ;
-        RECT  1342.18 0 1344.38 1118.88 ;
-        RECT  1241.38 1117.24 1243.58 1118.88 ;
+        RECT  1342.18 0 1344.38 1115.1 ;
+        RECT  1241.38 1113.46 1243.58 1115.1 ;
         RECT  1241.38 0 1243.58 1.64 ;
-        RECT  1241.38 0 1243.58 1118.88 ;
-        RECT  1140.58 1117.24 1142.78 1118.88 ;
+        RECT  1241.38 0 1243.58 1115.1 ;
+        RECT  1140.58 1113.46 1142.78 1115.1 ;
         RECT  1140.58 0 1142.78 1.64 ;
-        RECT  1140.58 0 1142.78 1118.88 ;
-        RECT  1039.78 1117.24 1041.98 1118.88 ;
+        RECT  1140.58 0 1142.78 1115.1 ;
+        RECT  1039.78 1113.46 1041.98 1115.1 ;
         RECT  1039.78 0 1041.98 1.64 ;
-        RECT  1039.78 0 1041.98 1118.88 ;
-        RECT  938.98 1117.24 941.18 1118.88 ;
+        RECT  1039.78 0 1041.98 1115.1 ;
+        RECT  938.98 1113.46 941.18 1115.1 ;
         RECT  938.98 0 941.18 1.64 ;
-        RECT  938.98 0 941.18 1118.88 ;
-        RECT  838.18 1117.24 840.38 1118.88 ;
+        RECT  938.98 0 941.18 1115.1 ;
+        RECT  838.18 1113.46 840.38 1115.1 ;
         RECT  838.18 0 840.38 1.64 ;
-        RECT  838.18 0 840.38 1118.88 ;
-        RECT  737.38 1117.24 739.58 1118.88 ;
+        RECT  838.18 0 840.38 1115.1 ;
+        RECT  737.38 1113.46 739.58 1115.1 ;
         RECT  737.38 0 739.58 1.64 ;
-        RECT  737.38 0 739.58 1118.88 ;
-        RECT  636.58 1117.24 638.78 1118.88 ;
+        RECT  737.38 0 739.58 1115.1 ;
+        RECT  636.58 1113.46 638.78 1115.1 ;
         RECT  636.58 0 638.78 1.64 ;
-        RECT  636.58 0 638.78 1118.88 ;
-        RECT  535.78 1117.24 537.98 1118.88 ;
+        RECT  636.58 0 638.78 1115.1 ;
+        RECT  535.78 1113.46 537.98 1115.1 ;
         RECT  535.78 0 537.98 1.64 ;
-        RECT  535.78 0 537.98 1118.88 ;
-        RECT  434.98 1117.24 437.18 1118.88 ;
+        RECT  535.78 0 537.98 1115.1 ;
+        RECT  434.98 1113.46 437.18 1115.1 ;
         RECT  434.98 0 437.18 1.64 ;
-        RECT  434.98 0 437.18 1118.88 ;
-        RECT  334.18 1117.24 336.38 1118.88 ;
+        RECT  434.98 0 437.18 1115.1 ;
+        RECT  334.18 1113.46 336.38 1115.1 ;
         RECT  334.18 0 336.38 1.64 ;
-        RECT  334.18 0 336.38 1118.88 ;
-        RECT  233.38 1117.24 235.58 1118.88 ;
+        RECT  334.18 0 336.38 1115.1 ;
+        RECT  233.38 1113.46 235.58 1115.1 ;
         RECT  233.38 0 235.58 1.64 ;
-        RECT  233.38 0 235.58 1118.88 ;
-        RECT  132.58 1117.24 134.78 1118.88 ;
+        RECT  233.38 0 235.58 1115.1 ;
+        RECT  132.58 1113.46 134.78 1115.1 ;
         RECT  132.58 0 134.78 1.64 ;
-        RECT  132.58 0 134.78 1118.88 ;
-        RECT  31.78 1117.24 33.98 1118.88 ;
+        RECT  132.58 0 134.78 1115.1 ;
+        RECT  31.78 1113.46 33.98 1115.1 ;
         RECT  31.78 0 33.98 1.64 ;
-        RECT  31.78 0 33.98 1118.88 ;
-        RECT  1745.38 7.56 1747.58 1111.32 ;
-        RECT  1644.58 7.56 1646.78 1111.32 ;
-        RECT  1543.78 7.56 1545.98 1111.32 ;
-        RECT  1442.98 7.56 1445.18 1111.32 ;
-        RECT  1342.18 7.56 1344.38 1111.32 ;
-        RECT  1241.38 7.56 1243.58 1111.32 ;
-        RECT  1140.58 7.56 1142.78 1111.32 ;
-        RECT  1039.78 7.56 1041.98 1111.32 ;
-        RECT  938.98 7.56 941.18 1111.32 ;
-        RECT  838.18 7.56 840.38 1111.32 ;
-        RECT  737.38 7.56 739.58 1111.32 ;
-        RECT  636.58 7.56 638.78 1111.32 ;
-        RECT  535.78 7.56 537.98 1111.32 ;
-        RECT  434.98 7.56 437.18 1111.32 ;
-        RECT  334.18 7.56 336.38 1111.32 ;
-        RECT  233.38 7.56 235.58 1111.32 ;
-        RECT  132.58 7.56 134.78 1111.32 ;
-        RECT  31.78 7.56 33.98 1111.32 ;
+        RECT  31.78 0 33.98 1115.1 ;
+        RECT  1745.38 7.56 1747.58 1107.54 ;
+        RECT  1644.58 7.56 1646.78 1107.54 ;
+        RECT  1543.78 7.56 1545.98 1107.54 ;
+        RECT  1442.98 7.56 1445.18 1107.54 ;
+        RECT  1342.18 7.56 1344.38 1107.54 ;
+        RECT  1241.38 7.56 1243.58 1107.54 ;
+        RECT  1140.58 7.56 1142.78 1107.54 ;
+        RECT  1039.78 7.56 1041.98 1107.54 ;
+        RECT  938.98 7.56 941.18 1107.54 ;
+        RECT  838.18 7.56 840.38 1107.54 ;
+        RECT  737.38 7.56 739.58 1107.54 ;
+        RECT  636.58 7.56 638.78 1107.54 ;
+        RECT  535.78 7.56 537.98 1107.54 ;
+        RECT  434.98 7.56 437.18 1107.54 ;
+        RECT  334.18 7.56 336.38 1107.54 ;
+        RECT  233.38 7.56 235.58 1107.54 ;
+        RECT  132.58 7.56 134.78 1107.54 ;
+        RECT  31.78 7.56 33.98 1107.54 ;
     END
   END VSS
   PIN VDD
@@ -1078,56 +1078,89 @@ MACRO landfall_mpl
     USE POWER ;
     PORT
       LAYER TopMetal1 ;
-        RECT  1694.98 1117.24 1697.18 1118.88 ;
+        RECT  1694.98 1113.46 1697.18 1115.1 ;
         RECT  1694.98 0 1697.18 1.64 ;
-        RECT  1694.98 0 1697.18 1118.88 ;
-        RECT  1493.38 1117.24 1495.58 1118.88 ;
+        RECT  1694.98 0 1697.18 1115.1 ;
+        RECT  1594.18 1113.46 1596.38 1115.1 ;
+        RECT  1594.18 0 1596.38 1.64 ;
+        RECT  1594.18 0 1596.38 1115.1 ;
+        RECT  1493.38 1113.46 1495.58 1115.1 ;
         RECT  1493.38 0 1495.58 1.64 ;
-        RECT  1493.38 0 1495.58 1118.88 ;
-        RECT  1392.58 1117.24 1394.78 1118.88 ;
+        RECT  1493.38 0 1495.58 1115.1 ;
+        RECT  1392.58 1113.46 1394.78 1115.1 ;
         RECT  1392.58 0 1394.78 1.64 ;
-        RECT  1392.58 0 1394.78 1118.88 ;
-        RECT  1291.78 1117.24 1293.98 1118.88 ;
+        RECT  1392.58 0 1394.78 1115.1 ;
+        RECT  1291.78 1113.46 1293.98 1115.1 ;
         RECT  1291.78 0 1293.98 1.64 ;
-        RECT  1291.78 0 1293.98 1118.88 ;
-        RECT  888.58 1117.24 890.78 1118.88 ;
+        RECT  1291.78 0 1293.98 1115.1 ;
+        RECT  1190.98 1113.46 1193.18 1115.1 ;
+        RECT  1190.98 0 1193.18 1.64 ;
+        RECT  1190.98 0 1193.18 1115.1 ;
+        RECT  1090.18 1113.46 1092.38 1115.1 ;
+        RECT  1090.18 0 1092.38 1.64 ;
+        RECT  1090.18 0 1092.38 1115.1 ;
+        RECT  989.38 1113.46 991.58 1115.1 ;
+        RECT  989.38 0 991.58 1.64 ;
+        RECT  989.38 0 991.58 1115.1 ;
+        RECT  888.58 1113.46 890.78 1115.1 ;
         RECT  888.58 0 890.78 1.64 ;
-        RECT  888.58 0 890.78 1118.88 ;
-        RECT  485.38 1117.24 487.58 1118.88 ;
+        RECT  888.58 0 890.78 1115.1 ;
+        RECT  787.78 1113.46 789.98 1115.1 ;
+        RECT  787.78 0 789.98 1.64 ;
+        RECT  787.78 0 789.98 1115.1 ;
+        RECT  686.98 1113.46 689.18 1115.1 ;
+        RECT  686.98 0 689.18 1.64 ;
+        RECT  686.98 0 689.18 1115.1 ;
+        RECT  586.18 1113.46 588.38 1115.1 ;
+        RECT  586.18 0 588.38 1.64 ;
+        RECT  586.18 0 588.38 1115.1 ;
+        RECT  485.38 1113.46 487.58 1115.1 ;
         RECT  485.38 0 487.58 1.64 ;
-        RECT  485.38 0 487.58 1118.88 ;
-        RECT  1694.98 7.56 1697.18 1111.32 ;
-        RECT  1594.18 7.56 1596.38 1111.32 ;
-        RECT  1493.38 7.56 1495.58 1111.32 ;
-        RECT  1392.58 7.56 1394.78 1111.32 ;
-        RECT  1291.78 7.56 1293.98 1111.32 ;
-        RECT  1190.98 7.56 1193.18 1111.32 ;
-        RECT  1090.18 7.56 1092.38 1111.32 ;
-        RECT  989.38 7.56 991.58 1111.32 ;
-        RECT  888.58 7.56 890.78 1111.32 ;
-        RECT  787.78 7.56 789.98 1111.32 ;
-        RECT  686.98 7.56 689.18 1111.32 ;
-        RECT  586.18 7.56 588.38 1111.32 ;
-        RECT  485.38 7.56 487.58 1111.32 ;
-        RECT  384.58 7.56 386.78 1111.32 ;
-        RECT  283.78 7.56 285.98 1111.32 ;
-        RECT  182.98 7.56 185.18 1111.32 ;
-        RECT  82.18 7.56 84.38 1111.32 ;
+        RECT  485.38 0 487.58 1115.1 ;
+        RECT  384.58 1113.46 386.78 1115.1 ;
+        RECT  384.58 0 386.78 1.64 ;
+        RECT  384.58 0 386.78 1115.1 ;
+        RECT  283.78 1113.46 285.98 1115.1 ;
+        RECT  283.78 0 285.98 1.64 ;
+        RECT  283.78 0 285.98 1115.1 ;
+        RECT  182.98 1113.46 185.18 1115.1 ;
+        RECT  182.98 0 185.18 1.64 ;
+        RECT  182.98 0 185.18 1115.1 ;
+        RECT  82.18 1113.46 84.38 1115.1 ;
+        RECT  82.18 0 84.38 1.64 ;
+        RECT  82.18 0 84.38 1115.1 ;
+        RECT  1694.98 7.56 1697.18 1107.54 ;
+        RECT  1594.18 7.56 1596.38 1107.54 ;
+        RECT  1493.38 7.56 1495.58 1107.54 ;
+        RECT  1392.58 7.56 1394.78 1107.54 ;
+        RECT  1291.78 7.56 1293.98 1107.54 ;
+        RECT  1190.98 7.56 1193.18 1107.54 ;
+        RECT  1090.18 7.56 1092.38 1107.54 ;
+        RECT  989.38 7.56 991.58 1107.54 ;
+        RECT  888.58 7.56 890.78 1107.54 ;
+        RECT  787.78 7.56 789.98 1107.54 ;
+        RECT  686.98 7.56 689.18 1107.54 ;
+        RECT  586.18 7.56 588.38 1107.54 ;
+        RECT  485.38 7.56 487.58 1107.54 ;
+        RECT  384.58 7.56 386.78 1107.54 ;
+        RECT  283.78 7.56 285.98 1107.54 ;
+        RECT  182.98 7.56 185.18 1107.54 ;
+        RECT  82.18 7.56 84.38 1107.54 ;
     END
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  7.68 0 1766.4 1118.88 ;
+     RECT  7.68 0 1767.84 1115.1 ;
     LAYER Metal2 ;
-     RECT  7.68 0 1766.4 1118.88 ;
+     RECT  7.68 0 1767.84 1115.1 ;
     LAYER Metal3 ;
-     RECT  7.68 0 1766.4 1118.88 ;
+     RECT  7.68 0 1767.84 1115.1 ;
     LAYER Metal4 ;
-     RECT  7.68 0 1766.4 1118.88 ;
+     RECT  7.68 0 1767.84 1115.1 ;
     LAYER Metal5 ;
-     RECT  7.68 0 1766.4 1118.88 ;
+     RECT  7.68 0 1767.84 1115.1 ;
     LAYER TopMetal1 ;
-     RECT  7.68 0 1766.4 1118.88 ;
+     RECT  7.68 0 1767.84 1115.1 ;
   END
 END landfall_mpl
 END LIBRARY

@@ -10,18 +10,43 @@ if the winner's header check fails. The block is one flat, logic-only macro,
 hardened from the same RTL on IHP SG13G2 at 180 MHz and on ASAP7 at
 1.125 GHz.
 
-![IHP SG13G2 layout of the final RTL after detailed routing](runs/ihp/layout.png)
+![IHP SG13G2 layout of the release 1.2 RTL after detailed routing](runs/ihp/layout.png)
 
-*IHP SG13G2, final RTL, run 6 after detailed routing: 1774 x 1119 um core, 57.7% utilization, pins on the south edge.*
+*IHP SG13G2, release 1.2 RTL, run 9 after detailed routing: 1775.5 x 1115.1 um outline, 58.9% utilization, pins on the south edge.*
 
-![ASAP7 layout of the final RTL after detailed routing](runs/asap7/layout.png)
+![ASAP7 layout of the release 1.2 RTL after detailed routing](runs/asap7/layout.png)
 
-*ASAP7, final RTL, run 3 after detailed routing: 155.2 x 98.0 um outline, 57.2% utilization, pins on the south edge.*
+*ASAP7, release 1.2 RTL, run 5 after detailed routing: 155.0 x 97.7 um outline, 57.7% utilization, pins on the south edge.*
 
 ## Status
 
-Release 1.0 hands both layouts to chip integration with their views. Both
-levels end in SIGNOFF PASS in a release run (`signoff run --release`, which
+Release 1.2 mends three faults of the release 1.1 RTL (DR-17 to DR-19 in
+`doc/design_review.rst`) and lays both kits out again from the mended RTL,
+which now holds the DR-16 fix of release 1.1 too. The ASAP7 layout of
+release 1.2 (ASAP7 run 5) ends in SIGNOFF FAIL on one check in its first sign-off run: two loads 0.1 ps over the 320 ps slew limit at FF, which the flow's new slew step mends by one threshold swap; the run after that step is not recorded here. The IHP layout of
+release 1.2 is not signed off: IHP run 8 met setup (+0.031 ns) but missed
+hold by 0.041 ns at the fast corner on two scan hops, and IHP run 9, with
+the flow's hold margin raised to 0.15 ns, met setup (+0.040 ns) and hold (+0.086 ns) in sign-off's slack check; its whole sign-off run is not recorded here. The signed-off IHP
+layout is still release 1.1's (`landfall_ihp_eco1`, commit `c5fcec3`), of
+the release 1.1 RTL. The runs are in `runs/release_1_2.rst`.
+
+| Figure | Specification | ASAP7 run 5 | IHP run 8 | IHP run 9 |
+|---|---|---|---|---|
+| Setup, slow corner | at least 0 | +79.6 ps | +0.031 ns | +0.040 ns |
+| Hold, fast corner | at least 0 | +5.1 ps | -0.041 ns | +0.086 ns |
+| Die area | at most 15,250 um2 (ASAP7), 1,990,000 um2 (IHP) | 15,153 um2 | 1,979,882 um2 | 1,979,882 um2 |
+| Sign-off | SIGNOFF PASS | 27 passed, electrical failed (before the slew step) | slack and clocks only | slack and clocks only |
+
+
+
+The tables below are release 1.0's, as signed off at commit `8bf4ff9`
+(`runs/release_1_0.rst`), and stay as the record of IHP run 6 and ASAP7
+run 3.
+
+### Release 1.0
+
+Release 1.0 handed both layouts to chip integration with their views. Both
+levels ended in SIGNOFF PASS in a release run (`signoff run --release`, which
 allows nothing open): `landfall_ihp` on IHP run 6 and `landfall_asap7` on
 ASAP7 run 3, at commit `8bf4ff9`, with `signoff/pending` empty. The record
 check found every main figure within 2% of `runs/signoff.csv`, and the
@@ -82,6 +107,7 @@ compared.
 |---|---|---|
 | 1.0 | `8bf4ff9` | IHP run 6 and ASAP7 run 3 as signed off, from the RTL frozen at `d602010`, with hand-off views (`make views`), their check (`checks/views.py`), the integration notes and a release sign-off run of both levels |
 | 1.1 | `c5fcec3` | a disabled listener drops its AGC hold (DR-16), as a functional ECO on both release 1.0 layouts: the IHP second ECO layout (ninth attempt) and the ASAP7 ECO layout (seventh attempt) as signed off, with their views (`runs/eco_1_1.rst`) |
+| 1.2 | this commit | DR-17 to DR-19 mended in the RTL, which now holds the DR-16 fix; new layouts of both kits (ASAP7 run 5, IHP run 9) with the flow's outline growth one point lower, ASAP7's views, the bench cases `frame_ends` and `replay_offset` and the reset race check (`runs/release_1_2.rst`) |
 
 Release 1.0 changed no RTL and no layout. It added the views and their
 check, listed the committed views under `[[rebuilt]]` so that every
@@ -121,73 +147,66 @@ outside pins and buffers every new load over 150 um from its driver. The
 views of both ECO levels are in `views/ihp-eco1` and `views/asap7-eco1`,
 and the table of targets above is release 1.0's.
 
-## RTL freeze
+Release 1.2 no longer needs the release 1.1 ECO: `eco/release_1_1.patch` is
+part of `rtl/` and `tb/`, and the levels `landfall_ihp_eco1` and
+`landfall_asap7_eco1` have left the build and CI. The patch, the ECO stage
+(`flow/eco.mk`, `flow/eco_markers.py`, `flow/scripts/eco*`), the ECO
+levels' configurations and their views stay in the tree and run at commit
+`c5fcec3`.
+
+## RTL changes
 
 The RTL was frozen at commit `d602010`, after the second review's cases
-(DR-12 to DR-15 in `doc/design_review.rst`). Both final layouts are built
-from it. A later RTL change needs a reason from a report, a review finding
-or a failing test, given in its commit message. Coverage is part of CI
-through `make bench-ihp` and `make bench-asap7`.
+(DR-12 to DR-15 in `doc/design_review.rst`), and changed since only for
+DR-16 (release 1.1) and DR-17 to DR-19 (release 1.2), each with its reason
+and its failing test in the commit message. Coverage is part of CI through
+`make bench-ihp` and `make bench-asap7`.
 
 ## Build commits
 
-Both layouts are built by the flow of this commit. IHP run 6 was built
-three times, the last on a new machine, with the same logs and pictures.
-ASAP7 run 3 was built twice to global route with the same figures, and
-once through detailed routing to GDS.
+Both release 1.2 layouts are built by the flow of this commit, ASAP7 run 5
+on 9 threads and IHP run 9 on 8. IHP run 8 was built with the flow's hold
+margin at 0.08 ns and on 5 threads, otherwise as IHP run 9. Release 1.0's
+layouts are built at `8bf4ff9`.
 
 ## Open items
 
-`signoff/pending` is empty, and the release runs allowed nothing open.
-Outside the sign-off command, these stay open in release 1.0:
+`signoff/pending` is empty. These stay open in release 1.2:
 
-- In release 1.0 the RTL keeps `hold_ble` (and `hold_zigbee`) high while
-  its listener is disabled, and drops it only when the listener is enabled
-  again. The specification now says the hold falls at the disable (DR-16).
-  Release 1.1 fixes it by an ECO, signed off on both kits; the integration
-  notes give what a chip with release 1.0 can do about it.
-- Three mutants survive the bench on both levels and a fourth on ASAP7
-  (IHP 28 of 30, ASAP7 27 of 30, 19 of 20 in control logic on both).
-  Survivor 2 (`restart_settle[0]` stuck at 0 in the arbiter) and survivor
-  92 (`held_age_valid` reset to 1) change no output, since no hit can
-  arrive in the one cycle where the flag alone decides and the held-hit
-  flag masks the other. Survivor 31 on ASAP7 forces bit 0 of a frame limit
-  that is always even. Survivor 15 (the BLE wake term held at 1) lets
-  `hold_ble` fall one cycle earlier after BLE is enabled again while the
-  hold is high, a cycle the specification does not fix, so no test asserts
-  it. These were found by reading the RTL and by simulation with an added
-  probe, not by a proof. On the patched sources of release 1.1 the IHP
-  draw leaves survivors 2 and 92 only (`make bench-ihp-eco1`), and the
-  first ASAP7 ECO sign-off run the same two.
-- ASAP7 hold is met by +4.1 ps at FF, after hold repair inserted 7,422
-  buffers at a 12 ps margin, most of them on scan hops.
-- The IHP clock tree spreads its registers' arrivals over 1.04 ns
-  (sign-off's clock skew), and the ASAP7 tree over 111 ps at SS. Port skew
-  is met on IHP by moving the port registers' gates, not by a better
-  balanced tree. The tree builder balances gated branches coarsely.
-- The timing models read the `agc_ctrl` clock-to-output 0.13 ns (IHP) and
-  27.5 ps (ASAP7) later than the flat timing at the slow corner, because
-  they lump the outputs' long internal wires into the buffers' load. The
-  views check allows 5% of the period, and the integration notes ask the
-  chip for a hold margin on the outputs.
-- The nine unit clock gates sit at the clock entry after placement, but
-  the clock tree stage moves them into the core (`doc/implementation.rst`,
-  Unit placement). Sign-off passes, gating checks included.
-- The bench's 12 runs took 76 s (IHP) and 83 s (ASAP7) in the release
-  runs, against the command's guide of 40 s. The release 1.1 bench adds
-  about 4 s.
-- The ECO stage's attempts grow the list of rerouted nets by a few each
-  time (`runs/eco_1_1.rst`), and each runs the router's pin access for the
-  whole die again. Holding wires as special nets is a workaround: the
-  router checks new wires against them by spacing alone and refuses a net
-  that changes from held to routed between two of its calls.
-- The IHP ECO layout was finished from the stage's ninth attempt after the
-  rule check between attempts changed to leave single-net via-pad markers
-  to sign-off; `make eco-ihp` was not run again from the start after that
-  change. Two runs of the same IHP stage scripts differed from their first
-  attempt on (51 and 52 nets in the router's markers), so the stage may not
-  rebuild that layout exactly; the cause was not found. The ASAP7 stage
-  rebuilt the same DEF.
+- The IHP layout of release 1.2 is not signed off in this record.
+- The release 1.2 bench with mutants leaves survivors 2 and 92 on IHP
+  (bench run with mutants and coverage on the mended RTL) and 2, 31 and 92
+  on ASAP7 (its sign-off). Survivor 2 (`restart_settle[0]` stuck at 0 in
+  the arbiter) and survivor 92 (`held_age_valid` reset to 1) change no
+  output, since no hit can arrive in the one cycle where the flag alone
+  decides and the held-hit flag masks the other. Survivor 31 forces bit 0
+  of a frame limit that is always even. These were judged by reading the
+  RTL and by simulation with an added probe in earlier releases, not by a
+  proof, and were not judged again on the release 1.2 RTL.
+- ASAP7 hold is met by +5.1 ps at FF, after hold repair at the clock tree
+  inserted about 7,500 buffers (the repair's own count printed 8) and 72
+  more at global route, most of them on scan hops.
+- ASAP7 run 5's slew at FF was 0.1 ps over the 320 ps limit on two loads of
+  one 124-pin net. The flow's final stage now swaps such a driver to the
+  next faster threshold (`flow/scripts/slew_eco.tcl`), which changed one
+  buffer to SLVT and no wire.
+- A hold repair on IHP's routed database was tried and left out: a second
+  router session on the routed layout stopped on a pin-access wire
+  (DRT-1010) and, with the port nets routed again, met 409,331 markers
+  after its first pass (`runs/release_1_2.rst`).
+- `checks/reset_race.py` simulates a synthesized netlist of the register
+  port alone, with ideal clocks and a fixed wire load, not the routed
+  netlist, and checks no pulse width. On ASAP7 the two windows of release
+  1.1's race only touch.
+- The timing models read the `agc_ctrl` clock-to-output later than the
+  flat timing at the slow corner, because they lump the outputs' long
+  internal wires into the buffers' load. The views check allows 5% of the
+  period, and the integration notes ask the chip for a hold margin on the
+  outputs.
+- The bench's 12 runs took 41 s (IHP) and 51 s (ASAP7) on a loaded
+  machine, against the command's guide of 40 s.
+- The ECO stage of release 1.1 and its records (`runs/eco_1_1.rst`) stay
+  as they were; it runs at `c5fcec3` and not on the release 1.2 RTL.
 
 No row is a fault of the `signoff` command.
 
@@ -199,11 +218,11 @@ No row is a fault of the `signoff` command.
 | `model/` | bit-exact Python model, its tests, the generators of the RTL tables and of the bench cases |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/kit/` holds the only kit-specific file, the clock gate |
 | `tb/` | self-checking top-level testbench |
-| `eco/` | release 1.1 patch of the frozen RTL and bench, applied by `make eco-src` to a copy |
+| `eco/` | release 1.1 patch of the release 1.0 RTL and bench, now part of `rtl/` and `tb/`; outside the build (see Releases) |
 | `tests/cases/` | bench cases written by the model, and the bad inputs of the project's own checks |
 | `constraints/` | SDC for each kit and mode |
-| `flow/` | OpenROAD-flow-scripts configuration and hooks for each kit, and the ECO stage (`flow/eco.mk`, `flow/scripts/eco*`) |
-| `checks/` | the project's own checks: floorplan and scan targets, four-state simulation, gating and isolation, scan shift, power ratios |
+| `flow/` | OpenROAD-flow-scripts configuration and hooks for each kit; the release 1.1 ECO stage (`flow/eco.mk`, `flow/eco_markers.py`, `flow/scripts/eco*`) stays outside the build |
+| `checks/` | the project's own checks: floorplan and scan targets, four-state simulation, register port reset race, gating and isolation, scan shift, power ratios |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records, layout pictures and report excerpts |
 | `views/` | hand-off views of each kit, written by `make views` |
@@ -222,9 +241,9 @@ and `$FLOW_HOME`, and Python 3 with NumPy.
 The test command, which CI runs, is `make ci`: the model's tests, the
 integration notes' tables against the committed views, both kits through
 global placement side by side, `signoff run --early` on each placed
-database, the floorplan and scan check, the four-state simulation and the
-checks' self-test, then `signoff run --only lock,design,bench,mutants,coverage`
-on each level, the ECO levels of release 1.1 included.
+database, the floorplan and scan check, the four-state simulation, the
+checks' self-test and the register port's reset race on both kits, then
+`signoff run --only lock,design,bench,mutants,coverage` on each level.
 
 | Command | What it does |
 |---|---|
@@ -239,11 +258,7 @@ on each level, the ECO levels of release 1.1 included.
 | `make final-checks-ihp` | utilization and outline, scan shift, gating and isolation, and power ratios on the final IHP layout (ASAP7 alike, with the SLVT share) |
 | `python3 runs/pictures.py KIT DB GDS PREFIX` | layout and congestion pictures of a routed run |
 | `python3 runs/units.py KIT DB PNG` | placed cells of a final layout coloured by unit |
-| `make eco-src` | the frozen RTL and bench with the patches of `eco/` applied, in `build/eco/src` |
-| `make eco-ihp` | release 1.1 ECO of the IHP layout: synthesis of the patched RTL, then the ECO stage on the base's final database (ASAP7 alike) |
-| `make bench-ihp-eco1` | bench, mutants and coverage of the IHP ECO level on the patched sources (ASAP7 alike) |
-| `make signoff-ihp-eco1` | views and whole sign-off of the IHP ECO level (ASAP7 alike); `make signoff` runs the base and ECO levels of both kits |
-| `openroad -python runs/eco_picture.py START FINAL PNG` | cells added and nets rerouted by an ECO |
+| `make reset-race-ihp` | the register port's netlist with its delays, `cfg_rst_n` falling in steps across the request edge (`checks/reset_race.py`; ASAP7 alike) |
 
 A stage reruns only when the content of its inputs changes. `build/` is a
 scratch folder and may be a link to a cache folder.
