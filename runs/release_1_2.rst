@@ -177,7 +177,48 @@ ASAP7 run 5 after its slew step (-j 6):
 
 .. code-block:: text
 
-   (not recorded)
+   ASAP7 run 5:
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 31 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  lvs          7 of 7 items passed, 159 s
+   PASS  parasitics   3 of 3 items passed, 210 s
+   PASS  electrical   13 of 13 items passed, 210 s
+   PASS  slack        36 of 36 items passed, 211 s
+   PASS  corners      11 of 11 items passed, 211 s
+   PASS  grid         7 of 7 items passed, 214 s
+   PASS  equiv        5 of 5 items passed, 311 s
+   PASS  constrained  19 of 19 items passed, 351 s
+   PASS  exceptions   3 of 3 items passed, 351 s
+   PASS  clocks       16 of 16 items passed, 351 s
+   PASS  sdc          23 of 23 items passed, 351 s
+   PASS  crossings    6 of 6 items passed, 372 s
+   PASS  coverage     3 of 3 items passed, 477 s
+   PASS  power        4 of 4 items passed, 545 s
+   PASS  routing      6 of 6 items passed, 706 s
+   PASS  ir           2 of 2 items passed, 799 s
+   PASS  bench        16 of 16 items passed, 808 s
+   PASS  drc          3 of 3 items passed, 950 s
+   PASS  rtl          5 of 5 items passed, 1161 s
+   PASS  gatesim      24 of 24 items passed, 1242 s
+   PASS  mutants      2 of 2 items passed, 1523 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS landfall_asap7: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+   IHP run 9: every check passed (lock, design, bench, coverage, mutants with
+   survivors 2 and 92, gatesim, equiv, rtl, LVS, grid, IR, routing, antenna,
+   slack, clocks, electrical and the rest); DRC with the kit's extra rules had
+   not finished when this was recorded.
 
 ``make final-checks-KIT`` on the same layouts:
 

@@ -11,7 +11,7 @@ landfall_asap7,exceptions,10
 landfall_asap7,hold_slack_ns,0.005096
 landfall_asap7,max_delays_ns,0.8889
 landfall_asap7,period_ns,0.8889
-landfall_asap7,power_mw,6.96215
+landfall_asap7,power_mw,6.96221
 landfall_asap7,setup_slack_ns,0.079623
 landfall_asap7,synth_cells,49067
 landfall_asap7,timed_endpoints,40720
