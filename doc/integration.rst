@@ -37,13 +37,13 @@ are those of the release 1.2 views.
 Item                           IHP SG13G2                  ASAP7
 =============================  ==========================  ==========================
 Layout                         IHP run 9                   ASAP7 run 5
-Sign-off                       not finished (DRC)               SIGNOFF PASS
+Sign-off                       SIGNOFF PASS               SIGNOFF PASS
 Setup, worst corner            +0.040 ns (slow)                 +79.6 ps (SS)
 Hold, worst corner             +0.086 ns (fast)                  +5.1 ps (FF)
 Die area                       1,979,882 um2               15,153 um2
 =============================  ==========================  ==========================
 
-The runs are recorded in ``runs/release_1_2.rst``. The IHP layout of release 1.2 is not signed off in this record: its sign-off run passed every check but DRC, which had not finished. The signed-off IHP layout is release 1.1's.
+The runs are recorded in ``runs/release_1_2.rst``. Both levels end in SIGNOFF PASS and their figures are in ``runs/signoff.csv``.
 
 Release 1.0
 -----------

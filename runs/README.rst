@@ -400,7 +400,7 @@ figure does not exist at that stage.
      - 0
      - +0.086 ns
      - .
-     - every check but DRC passed, DRC not finished
+     - 0 markers, SIGNOFF PASS
      - 1,141,321 um2, 59%
    * - ASAP7 run 5, global route
      - +26.2 ps
@@ -428,8 +428,8 @@ most of the core), and ``ihp/congestion.png`` and ``asap7/congestion.png``
 the share of routing tracks that global route used in each tile of the same
 runs. ``ihp/setup_worst.txt``, ``ihp/hold_worst.txt`` and the ASAP7 pair
 are the worst paths of the sign-off runs of IHP run 6 and ASAP7 run 3, and
-``*/signoff_summary.txt`` their check lines; ``asap7/signoff_1_2.txt`` are the
-check lines of ASAP7 run 5's sign-off run. ``*/release_summary.txt`` are the check lines of the
+``*/signoff_summary.txt`` their check lines; ``*/signoff_1_2.txt`` are the
+check lines of the release 1.2 sign-off runs. ``*/release_summary.txt`` are the check lines of the
 release 1.0 runs, taken from sign-off's ``report.json``.
 
 ``ihp/units.png`` and ``asap7/units.png`` show the placed cells of IHP run 9

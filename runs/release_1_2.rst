@@ -215,10 +215,43 @@ ASAP7 run 5 after its slew step (-j 6):
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS landfall_asap7: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
 
-   IHP run 9: every check passed (lock, design, bench, coverage, mutants with
-   survivors 2 and 92, gatesim, equiv, rtl, LVS, grid, IR, routing, antenna,
-   slack, clocks, electrical and the rest); DRC with the kit's extra rules had
-   not finished when this was recorded.
+   IHP run 9:
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 32 s
+   N/A   macros       the layout holds no macro
+   PASS  crossings    6 of 6 items passed, 100 s
+   PASS  antenna      1 of 1 items passed, 103 s
+   PASS  equiv        5 of 5 items passed, 137 s
+   PASS  placement    3 of 3 items passed, 143 s
+   PASS  bench        16 of 16 items passed, 143 s
+   PASS  grid         7 of 7 items passed, 160 s
+   PASS  coverage     3 of 3 items passed, 177 s
+   PASS  electrical   19 of 19 items passed, 220 s
+   PASS  parasitics   3 of 3 items passed, 224 s
+   PASS  slack        36 of 36 items passed, 233 s
+   PASS  corners      12 of 12 items passed, 234 s
+   PASS  exceptions   3 of 3 items passed, 319 s
+   PASS  constrained  19 of 19 items passed, 319 s
+   PASS  clocks       16 of 16 items passed, 319 s
+   PASS  sdc          23 of 23 items passed, 320 s
+   PASS  routing      6 of 6 items passed, 391 s
+   PASS  power        4 of 4 items passed, 444 s
+   PASS  lvs          8 of 8 items passed, 569 s
+   PASS  gatesim      24 of 24 items passed, 703 s
+   PASS  ir           2 of 2 items passed, 752 s
+   PASS  rtl          5 of 5 items passed, 860 s
+   PASS  mutants      2 of 2 items passed, 1216 s
+   PASS  drc          3 of 3 items passed, 3959 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS landfall_ihp: 29 passed; not applicable: frozen, macros, levels, faults, record
 
 ``make final-checks-KIT`` on the same layouts:
 

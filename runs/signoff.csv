@@ -37,19 +37,19 @@ landfall_ihp,bench_adc_interval_cycles,8
 landfall_ihp,bench_output_interval_cycles,32
 landfall_ihp,bench_power_from_ns,243.3
 landfall_ihp,bench_power_to_ns,614663
-landfall_ihp,cell_area_um2,1.11958e+06
-landfall_ihp,core_area_um2,1.9412e+06
-landfall_ihp,die_area_um2,1.98498e+06
-landfall_ihp,excepted_endpoints,780
+landfall_ihp,cell_area_um2,1.14132e+06
+landfall_ihp,core_area_um2,1.93614e+06
+landfall_ihp,die_area_um2,1.97988e+06
+landfall_ihp,excepted_endpoints,768
 landfall_ihp,exceptions,10
-landfall_ihp,hold_slack_ns,0.031638
+landfall_ihp,hold_slack_ns,0.085872
 landfall_ihp,max_delays_ns,5.5556
 landfall_ihp,period_ns,5.5556
-landfall_ihp,power_mw,24.1926
-landfall_ihp,setup_slack_ns,0.063988
-landfall_ihp,synth_cells,99160
-landfall_ihp,timed_endpoints,40587
-landfall_ihp,wire_length_um,2.66368e+06
+landfall_ihp,power_mw,24.2435
+landfall_ihp,setup_slack_ns,0.040322
+landfall_ihp,synth_cells,99324
+landfall_ihp,timed_endpoints,40724
+landfall_ihp,wire_length_um,2.68226e+06
 landfall_ihp_eco1,bench_adc_interval_cycles,8
 landfall_ihp_eco1,bench_output_interval_cycles,32
 landfall_ihp_eco1,bench_power_from_ns,243.3

@@ -23,19 +23,16 @@ hardened from the same RTL on IHP SG13G2 at 180 MHz and on ASAP7 at
 Release 1.2 mends three faults of the release 1.1 RTL (DR-17 to DR-19 in
 `doc/design_review.rst`) and lays both kits out again from the mended RTL,
 which now holds the DR-16 fix of release 1.1 too. The ASAP7 layout of
-release 1.2 (ASAP7 run 5) ends in SIGNOFF PASS (`landfall_asap7`, 28 checks passed, at setup +79.6 ps at SS and hold +5.1 ps at FF), after one threshold swap by the flow's new slew step. The IHP layout of
-release 1.2 is not signed off: IHP run 8 met setup (+0.031 ns) but missed
-hold by 0.041 ns at the fast corner on two scan hops, and IHP run 9, with
-the flow's hold margin raised to 0.15 ns, met setup (+0.040 ns) and hold (+0.086 ns) and passed every check of its whole sign-off run but DRC, which was still running when this was recorded. The signed-off IHP
-layout is still release 1.1's (`landfall_ihp_eco1`, commit `c5fcec3`), of
-the release 1.1 RTL. The runs are in `runs/release_1_2.rst`.
+release 1.2 (ASAP7 run 5) ends in SIGNOFF PASS (`landfall_asap7`, 28 checks passed, at setup +79.6 ps at SS and hold +5.1 ps at FF), after one threshold swap by the flow's new slew step. IHP run 8 met setup
+(+0.031 ns) but missed hold by 0.041 ns at the fast corner on two scan
+hops, and IHP run 9, with the flow's hold margin raised to 0.15 ns, ends in SIGNOFF PASS (`landfall_ihp`, 29 checks passed, the kit's extra DRC rules included) at setup +0.040 ns and hold +0.086 ns. The runs are in `runs/release_1_2.rst`.
 
 | Figure | Specification | ASAP7 run 5 | IHP run 8 | IHP run 9 |
 |---|---|---|---|---|
 | Setup, slow corner | at least 0 | +79.6 ps | +0.031 ns | +0.040 ns |
 | Hold, fast corner | at least 0 | +5.1 ps | -0.041 ns | +0.086 ns |
 | Die area | at most 15,250 um2 (ASAP7), 1,990,000 um2 (IHP) | 15,153 um2 | 1,979,882 um2 | 1,979,882 um2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | slack and clocks only | every check passed but DRC, not finished |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | slack and clocks only | SIGNOFF PASS, 29 passed |
 
 ASAP7 run 5 also passes the project's own checks on its final layout (`make final-checks-asap7`): 57.7% utilization, 8 scan chains of 1,244 to 1,245 flops that shift intact, 99.2% of flops gated, idle 10.9% and one listener 52.2% of 6.994 mW, SLVT 12.9%. IHP run 9 passes the same checks: 58.9%, idle 10.5% and one listener 55.2% of 24.36 mW.
 
@@ -173,7 +170,7 @@ layouts are built at `8bf4ff9`.
 
 `signoff/pending` is empty. These stay open in release 1.2:
 
-- The IHP layout of release 1.2 is not signed off in this record: IHP run 9's whole sign-off run had passed every check but DRC, with the kit's extra rules still running. Its views are committed, and the signed-off IHP layout is release 1.1's (`views/ihp-eco1`).
+- The IHP layout of release 1.2 is IHP run 9, signed off after IHP run 8 missed hold; its hold margin in the flow is 0.15 ns, where earlier runs used 0.08 ns.
 - The release 1.2 bench with mutants leaves survivors 2 and 92 on IHP
   (bench run with mutants and coverage on the mended RTL) and 2, 31 and 92
   on ASAP7 (its sign-off). Survivor 2 (`restart_settle[0]` stuck at 0 in
