@@ -92,9 +92,17 @@ if break_copy slvt "$placed_asap7" "$no_placed_asap7" tests/cases/slvt_all.tcl "
   expect "slvt share" "FAIL slvt share" python3 checks/slvt.py "$work/slvt.odb"
 fi
 
-# Integration notes with one figure of the outline table changed
-sed 's/^Size               1774.08 x 1118.88 um/Size               1774.08 x 1118.00 um/' doc/integration.rst >"$work/integration.rst"
-expect "doc tables" "FAIL python3 doc/pin_tables.py ihp outline" python3 doc/pin_tables.py ihp --check --document "$work/integration.rst"
+# Integration notes with one figure of the outline table changed: the first
+# Size row (IHP's) gets a height 1 um larger than it gives
+awk '!done && /^Size  +[0-9.]+ x [0-9.]+ um/ {
+  split($0, part, " x "); split(part[2], rest, " "); sub(/^[0-9.]+/, rest[1] + 1, part[2])
+  $0 = part[1] " x " part[2]; done = 1 }
+  { print }' doc/integration.rst >"$work/integration.rst"
+if cmp -s doc/integration.rst "$work/integration.rst"; then
+  fail "doc tables" "no Size row of the outline table found in doc/integration.rst to change"
+else
+  expect "doc tables" "FAIL python3 doc/pin_tables.py ihp outline" python3 doc/pin_tables.py ihp --check --document "$work/integration.rst"
+fi
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
