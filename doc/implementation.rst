@@ -117,7 +117,7 @@ placement below).
 Unit placement
 --------------
 
-The pictures show the final layouts of IHP run 6 (top) and ASAP7 run 3,
+The pictures show the final layouts of IHP run 9 (top) and ASAP7 run 5,
 with the cells of each unit in its own colour. The clock tree and the
 buffers that the flow added (repair, hold, port and scan buffers) are grey,
 and fill, tap and antenna cells are left out. Each band of the table
@@ -140,53 +140,53 @@ edge, y from the south edge).
 Unit                        Band           IHP, in     IHP centre   ASAP7, in   ASAP7
                                            band                     band        centre
 ==========================  =============  ==========  ===========  ==========  ===========
-history 0                   north west     0%          0.79, 0.44   0%          0.74, 0.45
-history 1                   north east     0%          0.78, 0.17   0%          0.84, 0.21
-filter 0                    middle west    24%         0.44, 0.55   0%          0.70, 0.63
-BLE branch                  middle west    0%          0.29, 0.08   5%          0.32, 0.15
-802.15.4 branch             middle centre  7%          0.29, 0.72   9%          0.22, 0.67
-filter 1                    middle east    34%         0.77, 0.72   5%          0.64, 0.78
-register port and file      south west     100%        0.23, 0.13   94%         0.23, 0.20
-ADC input and clock entry   south centre   49%         0.40, 0.12   69%         0.43, 0.15
-downconverter 0             south centre   0%          0.20, 0.32   57%         0.35, 0.11
-downconverter 1             south centre   1%          0.45, 0.36   7%          0.38, 0.37
-arbiter                     south east     0%          0.39, 0.21   0%          0.50, 0.26
-output stream               south east     0%          0.49, 0.13   22%         0.59, 0.19
+history 0                   north west     0%          0.78, 0.51   0%          0.77, 0.45
+history 1                   north east     0%          0.82, 0.20   0%          0.83, 0.20
+filter 0                    middle west    25%         0.19, 0.73   0%          0.67, 0.64
+BLE branch                  middle west    0%          0.36, 0.07   11%         0.32, 0.17
+802.15.4 branch             middle centre  8%          0.43, 0.72   9%          0.23, 0.67
+filter 1                    middle east    6%          0.50, 0.47   0%          0.69, 0.80
+register port and file      south west     85%         0.27, 0.12   100%        0.23, 0.21
+ADC input and clock entry   south centre   78%         0.42, 0.14   77%         0.46, 0.16
+downconverter 0             south centre   0%          0.11, 0.30   56%         0.35, 0.11
+downconverter 1             south centre   10%         0.28, 0.29   0%          0.45, 0.42
+arbiter                     south east     0%          0.45, 0.22   0%          0.45, 0.28
+output stream               south east     5%          0.58, 0.16   10%         0.53, 0.20
 ==========================  =============  ==========  ===========  ==========  ===========
 
 The units that serve the pins stay by them. The register port and file
-fills its band on both kits, next to the ``cfg_*`` pins. The ADC input
-registers sit by the ``adc_*`` pins (on IHP just west of the centre
-column), and the output stream sits at the south edge near the west end of
-the ``out_*`` pins, west of its band. The clock entry's enable registers
-stay beside ``clk``, where the global placement hook puts them, but the
-nine unit gates do not. They are still there after detailed placement, and
-the clock tree stage moves each one out into the core (on IHP, the gate of
-``clock_entry[3]`` ends at x 0.75, y 0.61). The gates, and on IHP the ADC
-registers, keep that group's share at 49% (IHP) and 69% (ASAP7).
+fills most of its band on both kits, next to the ``cfg_*`` pins. The ADC
+input registers and the clock entry sit by the ``adc_*`` pins and ``clk``
+(78% and 77% in band), and the output stream sits at the south edge by the
+west end of the ``out_*`` pins, west of its band. The nine unit gates of
+the clock entry end spread over the core (on IHP the gate of
+``clock_entry[2]`` at x 0.26, y 0.71 of the die), which the group's share
+counts.
 
 The other units lie mostly outside their bands on both kits, downconverter
-0 on ASAP7 (57%) aside, because the placer arranged the units by their
-nets. The 802.15.4 branch takes the north west and the middle west, filter
-1 the north band east of it, filter 0 and history 0 the middle band further
-east, and history 1 the south east. The BLE branch and the arbiter are in
-the south band. The placer also packs cells to its target density of 65%,
-so the free area gathers in the north-east corner. We added no region
-guides, because both layouts sign off as they are. What the arrangement
-costs, as far as the runs show it:
+0 on ASAP7 (56%) aside, because the placer arranges the units by their
+nets. On both kits the 802.15.4 branch takes the middle west and part of
+the north band, history 0 the middle east, and history 1 the south east.
+The BLE branch, the downconverters, the arbiter and the output stream share
+the south band's west and centre. Filter 0 lies in the north west on IHP
+and across the middle band's north on ASAP7, filter 1 in the middle centre
+on IHP and in the north east on ASAP7. The placer packs cells to its target
+density, so the free area gathers along the north edge, most of it in the
+north-east corner. No region guides were added, because both layouts sign
+off as they are. What the arrangement costs, as far as the runs show it:
 
-- Timing. Setup is met with +0.064 ns (IHP) and +45.7 ps (ASAP7) at
+- Timing. Setup is met with +0.040 ns (IHP) and +79.6 ps (ASAP7) at
   sign-off, and this includes the gating checks on the unit gates' enables.
-  The worst IHP path stays inside history 0 (``read_slot`` to ``rd_data``),
-  so it does not depend on where the unit lies. The worst ASAP7 path runs
-  from the arbiter's ``br_restart[0]`` to the enable of history 0's
-  ``position_gate``, whose cells are 9 um apart in x and 8 um in y. The
-  planned bands would put these two units in opposite corners of the core.
-- Congestion. Global route has no overflow, with Metal2 at 53.6% and
-  Metal3 at 55.5% on IHP and M2 at 56.4% on ASAP7. In the congestion
-  pictures 59 of 38,130 tiles are over 90% on IHP and 293 of 46,512 on
+  The worst IHP path stays inside the 802.15.4 branch (``read_phase[0]``
+  through six fanout buffers to ``accumulator.stored[6]``), so it does not
+  depend on where the unit lies. The worst ASAP7 path stays inside one unit
+  as well, the output stream, from ``standing_waiting`` to the enable of its
+  ``current_position_gate``, a clock-gating check.
+- Congestion. Global route has no overflow, with Metal2 at 54.0% and
+  Metal3 at 54.3% on IHP and M2 at 57.1% on ASAP7. In the congestion
+  pictures 33 of 37,884 tiles are over 90% on IHP and 208 of 46,341 on
   ASAP7.
-- Wire length. Global route lays 3.80 m of wire on IHP and 0.299 m on
+- Wire length. Global route lays 3.82 m of wire on IHP and 0.298 m on
   ASAP7. No layout with region guides was built, so what the bands would
   have saved or cost in wire is not known.
 

@@ -37,13 +37,25 @@ are those of the release 1.2 views.
 Item                           IHP SG13G2                  ASAP7
 =============================  ==========================  ==========================
 Layout                         IHP run 9                   ASAP7 run 5
-Sign-off                       SIGNOFF PASS               SIGNOFF PASS
-Setup, worst corner            +0.040 ns (slow)                 +79.6 ps (SS)
-Hold, worst corner             +0.086 ns (fast)                  +5.1 ps (FF)
+RTL                            commit 75da7eb              commit 75da7eb
+Sign-off                       SIGNOFF PASS                SIGNOFF PASS
+Core clock ``clk``             180 MHz (5.5556 ns)         1.125 GHz (888.9 ps)
+Register port clock            50 MHz                      50 MHz
+Scan shift clock               25 MHz                      100 MHz
+Setup, worst corner            +0.040 ns (slow)            +79.6 ps (SS)
+Hold, worst corner             +0.086 ns (fast)            +5.1 ps (FF)
+Logic cells                    47,923                      46,646
+Utilization                    58.9%                       57.7%
 Die area                       1,979,882 um2               15,153 um2
 =============================  ==========================  ==========================
 
-The runs are recorded in ``runs/release_1_2.rst``. Both levels end in SIGNOFF PASS and their figures are in ``runs/signoff.csv``.
+The runs are recorded in ``runs/release_1_2.rst``. Both levels end in
+SIGNOFF PASS in a whole sign-off run with ``--record`` and again in a
+release run (``signoff run --release``, which allows nothing open), and
+``runs/signoff.csv`` holds their figures. The cell counts are sign-off's,
+without buffers and ties, and the utilization is from ``checks/floorplan.py
+--final``. The figures in the rest of these notes are from the release runs
+of both layouts unless a row names another run.
 
 Release 1.0
 -----------
@@ -288,14 +300,14 @@ must stay within the share that the block leaves.
 =====================  ====  ==========================  =====  ================
 Run                    Rail  Block's drop                Limit  Left to the chip
 =====================  ====  ==========================  =====  ================
-IHP run 6, release     VDD   0.36% (4.34 mV of 1.20 V)   2%     1.64% (19.7 mV)
-IHP run 6, release     VSS   0.34% (4.03 mV)             2%     1.66% (19.9 mV)
-ASAP7 run 3, release   VDD   1.11% (7.77 mV of 0.70 V)   2%     0.89% (6.2 mV)
-ASAP7 run 3, release   VSS   1.00% (7.02 mV)             2%     1.00% (7.0 mV)
+IHP run 9, release     VDD   0.329% (3.95 mV of 1.20 V)  2%     1.67% (20.0 mV)
+IHP run 9, release     VSS   0.325% (3.90 mV)            2%     1.68% (20.1 mV)
+ASAP7 run 5, release   VDD   1.06% (7.44 mV of 0.70 V)   2%     0.94% (6.6 mV)
+ASAP7 run 5, release   VSS   1.03% (7.20 mV)             2%     0.97% (6.8 mV)
 =====================  ====  ==========================  =====  ================
 
-The figures are from the release 1.0 sign-off runs of both layouts
-(``runs/release_1_0.rst``).
+The figures are from the release 1.2 release runs of both layouts
+(``runs/release_1_2.rst``).
 
 These drops hold when the chip feeds every strap at least at both of its
 ends, as the sign-off sources do. On IHP that means chip straps on TopMetal2
@@ -515,15 +527,16 @@ Scan
 
 Every flop of the block is a scan flop except those of the two reset
 synchronizers. They form 8 chains from ``scan_in[k]`` to ``scan_out[k]``,
-stitched by location after placement. The lengths below are from the flow's
-scan report of IHP run 6 and ASAP7 run 3, and ``checks/scan_shift.py``
-shifted a pattern through every chain of both final netlists intact.
+stitched by location after placement. The lengths below are from
+``checks/floorplan.py --final`` on IHP run 9 and ASAP7 run 5, and
+``checks/scan_shift.py`` shifted a pattern through every chain of both
+final netlists intact.
 
 =============  =====  =========================  ===========================
 Chains         Flops  Bit at ``scan_out``, IHP   Bit at ``scan_out``, ASAP7
 =============  =====  =========================  ===========================
-0 to 3         1,241  as shifted in              inverted
-4 to 7         1,240  as shifted in              as shifted in
+0 to 5         1,245  as shifted in              inverted
+6 and 7        1,244  as shifted in              as shifted in
 =============  =====  =========================  ===========================
 
 ASAP7's scan flop has only an inverted output, so every flop of a chain
@@ -608,13 +621,13 @@ no ADC valid, and ``one_listener`` runs frames with BLE alone enabled
 gates in the final netlists.
 
 ================================  ===================  ===================  ============
-Figure                            IHP run 6            ASAP7 run 3          Limit
+Figure                            IHP run 9            ASAP7 run 5          Limit
 ================================  ===================  ===================  ============
-Full load (``workload``)          24.3 mW              6.998 mW
-Idle                              2.551 mW (10.5%)     0.749 mW (10.7%)     15%
-One listener                      13.34 mW (54.9%)     3.668 mW (52.4%)     60%
+Full load (``workload``)          24.36 mW             6.994 mW
+Idle                              2.568 mW (10.5%)     0.762 mW (10.9%)     15%
+One listener                      13.44 mW (55.2%)     3.654 mW (52.2%)     60%
 Flops behind clock gates          99.2%                99.2%                92%
-Sign-off's power check, workload  24.19 mW             6.97 mW
+Sign-off's power check, workload  24.24 mW             6.96 mW
 ================================  ===================  ===================  ============
 
 The shares are of the full load. The activity comes from simulation
@@ -637,13 +650,13 @@ fixed.
      - What is open
      - What the chip can do
    * - ASAP7 DRC
-     - The deck ran on 36 of the die's 160 windows. 17,454 markers in 15
-       rules that stock blocks break too were not judged (ASAP7 run 3).
+     - The deck ran on 36 of the die's 160 windows. 17,432 markers in 15
+       rules that stock blocks break too were not judged (ASAP7 run 5).
      - Run the deck on the whole chip layout, and judge the markers inside
        the block against those of the stock blocks.
    * - Density
-     - IHP sign-off's DRC did not check density (note of the IHP run 6
-       sign-off). The ASAP7 sign-off notes do not mention it.
+     - IHP sign-off's DRC did not check density (note of the IHP run 9
+       release run). The ASAP7 sign-off notes do not mention it.
      - Run the chip's metal fill and density checks over the block's area.
    * - ASAP7 LVS and antennas
      - The kit has no LVS deck. Sign-off traced the GDS metal and vias to
@@ -653,11 +666,11 @@ fixed.
        own connectivity check.
    * - Port timing in the model
      - The model lumps each output net's wire into its driver's load and
-       leaves out the wire's resistance. The ``agc_ctrl`` nets are the
-       longest inside the block (115 fF on IHP), and their clock-to-output
-       reads later in the model than in the flat timing at the slow corner,
-       by 0.13 ns on IHP and 27.5 ps on ASAP7 (``checks/views.py`` on the
-       release 1.0 views). That is safe for setup but optimistic for hold.
+       leaves out the wire's resistance. The ``agc_ctrl`` outputs have
+       long nets inside the block, and their clock-to-output reads later in
+       the model than in the flat timing at the slow corner, by 0.131 ns on
+       IHP and 27.3 ps on ASAP7 (``checks/views.py`` on the release 1.2
+       views). That is safe for setup but optimistic for hold.
        The views check accepts 5% of the core period and compares the slow
        corner only. The setup and hold values are single figures, without
        dependence on the slew at the pin.
@@ -698,29 +711,31 @@ fixed.
        before it can raise the hold again. A core reset also clears the
        hold, but it enables BLE again.
    * - Mutant survivors
-     - Three mutants survive the bench on both kits and a fourth on ASAP7.
-       Two change no output, one forces a bit of a frame limit that is
-       always even, and one lets ``hold_ble`` fall one cycle earlier after
-       BLE is enabled again while the hold is high, a cycle that the
-       specification does not fix (sign-off of IHP run 6 and ASAP7 run 3).
-       This was judged by reading the RTL and by a simulation with an added
-       probe, not by a proof.
-     - Nothing. Chip tests should not depend on the exact cycle in which
-       ``hold_ble`` falls after BLE is enabled again.
+     - Two mutants survive the bench on both kits (survivors 2 and 92 of
+       the release runs). Survivor 92 sets the arbiter's
+       ``held_age_valid`` during reset. The held-hit flag, reset with it,
+       masks it, and the first cycle after reset clears it, so it changes
+       no output; this was judged by reading the RTL. Survivor 2 lets a BLE hit count in the
+       sample interval after a restart sample reaches the branch; it was
+       judged to change no output by reading the RTL and by a simulation
+       with an added probe on release 1.0's RTL, not on release 1.2's, and
+       not by a proof.
+     - Nothing.
    * - ASAP7 hold margin
-     - Hold is met by +4.1 ps at FF (ASAP7 run 3 sign-off, with 8 ps of
-       hold uncertainty), after the flow inserted 7,422 hold buffers,
-       mostly on scan hops.
+     - Hold is met by +5.1 ps at FF in shift and +6.8 ps in the
+       functional mode (ASAP7 run 5, with 8 ps of hold uncertainty), after
+       the flow inserted 7,459 hold buffers after the clock tree and 72 at
+       global route, mostly on scan hops.
      - Time the block on the netlist at FF if the chip's hold uncertainty
        or derate for the block is larger than the block's own (8 ps, 5%).
    * - IHP clock tree spread
-     - The tree spreads the register arrivals over 1.04 ns (IHP run 6
-       sign-off). Port skew is met (0.143 ns) by moving the port registers'
-       gates, not by a better balanced tree.
+     - The tree spreads the register arrivals over 0.887 ns (IHP run 9).
+       Port skew is met (0.152 ns) by moving the port registers' gates,
+       not by a better balanced tree.
      - Nothing beyond the arcs of the model. Balance the chip's tree to the
        block's mean arrival, not to the minimum or maximum insertion.
 
-The release 1.0 sign-off runs compared the committed views with a fresh
-build of them and found them equal (``runs/release_1_0.rst``). After a
+The release runs of release 1.2 compared the committed views with a fresh
+build of them and found them equal (``runs/release_1_2.rst``). After a
 change of the views, ``make doc-tables`` shows whether the tables of these
 notes still hold.

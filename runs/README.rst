@@ -427,10 +427,12 @@ Pictures, from ``runs/pictures.py``: ``ihp/layout.png`` and
 most of the core), and ``ihp/congestion.png`` and ``asap7/congestion.png``
 the share of routing tracks that global route used in each tile of the same
 runs. ``ihp/setup_worst.txt``, ``ihp/hold_worst.txt`` and the ASAP7 pair
-are the worst paths of the sign-off runs of IHP run 6 and ASAP7 run 3, and
-``*/signoff_summary.txt`` their check lines; ``*/signoff_1_2.txt`` are the
-check lines of the release 1.2 sign-off runs. ``*/release_summary.txt`` are the check lines of the
-release 1.0 runs, taken from sign-off's ``report.json``.
+are the worst paths of the release 1.2 release runs of IHP run 9 and ASAP7
+run 5, and ``*/release_1_2.txt`` their check lines, taken from sign-off's
+``report.json``. ``*/signoff_1_2.txt`` are the check lines of the whole
+release 1.2 sign-off runs with ``--record``. ``*/signoff_summary.txt`` are
+the check lines of the sign-off runs of IHP run 6 and ASAP7 run 3, and
+``*/release_summary.txt`` those of the release 1.0 runs.
 
 ``ihp/units.png`` and ``asap7/units.png`` show the placed cells of IHP run 9
 and ASAP7 run 5 coloured by unit, against the floorplan's bands. ``runs/units.py``
@@ -446,6 +448,7 @@ makes them from each kit's final database:
 (``runs/eco_picture.py``, ``eco_1_1``).
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
-each level, written by ``signoff run ... --record``: IHP run 6 and ASAP7
-run 3, and both ECO levels of release 1.1 (``eco_1_1``). The release
-1.0 runs were compared with it and not recorded (``release_1_0``).
+each level, written by ``signoff run ... --record``: IHP run 9 and ASAP7
+run 5 (``release_1_2``), and both ECO levels of release 1.1
+(``eco_1_1``). The release runs of releases 1.0 and 1.2 were compared with
+it and not recorded.

@@ -272,6 +272,66 @@ SLVT share (at most 32%)           .                           12.9% before the 
 The ASAP7 power and SLVT figures are of run 5 before its slew step, which
 changed one buffer's threshold.
 
+Rebuild and release runs
+------------------------
+
+The machine was replaced after the runs above, and both layouts were built
+again from commit ``26aea3e`` (``make flow-ihp-final`` on 8 threads and
+``make flow-asap7-final`` on 9, side by side). Hold repair inserted the
+same buffers at every stage (IHP 1,258 after the tree and 149 at global
+route, ASAP7 7,459 and 72), the slew step swapped one driver again, and
+``runs/pictures.py`` and ``runs/units.py`` drew layout, congestion and unit
+pictures equal byte for byte to the committed ones. IHP took 55 minutes
+from synthesis to GDS and ASAP7 105.
+
+``make release-ihp`` and ``make release-asap7`` then wrote and checked the
+views and ran ``signoff run signoff/landfall_KIT.toml --release -j 6``
+and the project's checks on the final layouts, the two side by side:
+
+=============================  ==========================  ==========================
+Figure                         IHP run 9                   ASAP7 run 5
+=============================  ==========================  ==========================
+Verdict                        SIGNOFF PASS, 30 passed     SIGNOFF PASS, 29 passed
+Record (within 2%)             19 of 19 figures            19 of 19 figures
+Rebuilt views                  6 of 6 equal                6 of 6 equal
+Setup, worst corner            +0.040 ns (slow)            +79.6 ps (SS)
+Hold, worst corner             +0.086 ns (fast)            +5.1 ps (FF, shift)
+Port skew                      0.152 ns (slow)             32.8 ps (SS)
+Register arrival spread        0.887 ns                    127.6 ps
+IR drop, VDD and VSS           0.329%, 0.325%              1.06%, 1.03%
+Sign-off power, workload       24.24 mW                    6.96 mW
+Logic cells                    47,923                      46,646
+Coverage, lines and branches   99.6%, 98.0%                99.6%, 98.0%
+Mutants caught                 29 of 30, 19 of 20          29 of 30, 19 of 20
+DRC                            0 markers, 590 main rules   17,432 markers in 15
+                                                           stock rules, 36 windows
+Model against flat timing      +0.131 ns (``agc_ctrl``)    +27.3 ps (``agc_ctrl``)
+Run time of sign-off           1,040 s                     1,345 s
+=============================  ==========================  ==========================
+
+The mutant survivors are 2 and 92 on both kits. The ASAP7 release run
+proved the ``--record`` run's survivor 31 equivalent, and set aside mutant
+13 (a clock gate's test enable) by rule. The release runs leave out IHP's
+extra DRC rules, as sign-off does for a release of over 10,000 cells. The
+project's checks in the same runs passed: utilization 58.9% and 57.7%, 8
+chains of 1,244 to 1,245 flops that shift intact, 99.2% of flops gated,
+11 isolation checks, idle 10.5% and 10.9%, one listener 55.2% and 52.2%,
+SLVT 12.9% on ASAP7 after the slew step. The check lines are in
+``runs/ihp/release_1_2.txt`` and ``runs/asap7/release_1_2.txt``, and the
+worst paths of these runs in ``runs/KIT/setup_worst.txt`` and
+``hold_worst.txt``.
+
+CI
+--
+
+The first CI run of the release 1.2 commits failed in the project's
+self-test: the bad input of the integration notes' table check changed a
+Size row that the release 1.2 outline no longer has, so the check was given
+the unchanged notes and passed them. The self-test now raises the height of
+the first Size row by 1 um, whatever it reads, and fails if it finds no row.
+``.ci/run`` then passed on a clean clone of ``26aea3e`` with an empty
+``HOME`` in 35 minutes, beside both layout runs.
+
 Not checked
 -----------
 
@@ -283,9 +343,9 @@ Not checked
   netlists, and checks no pulse width. On ASAP7 the two timing windows of
   release 1.1's race only touch.
 - The bench's runs took 41 to 53 s on a machine shared with layout runs,
-  against the command's guide of 40 s.
-- Mutant survivors were not judged again on the release 1.2 RTL (2 and 92
-  on IHP, 2, 31 and 92 on ASAP7, as in earlier releases).
+  against the command's guide of 40 s (41 s in the IHP release run, 43 s
+  and 47 s in CI).
+- Survivor 2 was not judged again on the release 1.2 RTL. Survivor 92 was
+  judged equivalent by reading the RTL, not by a proof.
 - The ECO stage of release 1.1 did not run on the release 1.2 RTL, and no
   ECO level of release 1.2 exists.
-- .ci/run was not run on a clean clone of this commit before it landed.

@@ -36,54 +36,51 @@ hops, and IHP run 9, with the flow's hold margin raised to 0.15 ns, ends in SIGN
 
 ASAP7 run 5 also passes the project's own checks on its final layout (`make final-checks-asap7`): 57.7% utilization, 8 scan chains of 1,244 to 1,245 flops that shift intact, 99.2% of flops gated, idle 10.9% and one listener 52.2% of 6.994 mW, SLVT 12.9%. IHP run 9 passes the same checks: 58.9%, idle 10.5% and one listener 55.2% of 24.36 mW.
 
-The tables below are release 1.0's, as signed off at commit `8bf4ff9`
-(`runs/release_1_0.rst`), and stay as the record of IHP run 6 and ASAP7
-run 3.
+Both layouts were built again from commit `26aea3e` on a new machine
+(`make flow-ihp-final`, `make flow-asap7-final`, at the same thread counts)
+and came out identical: the same repair counts at every stage and layout,
+congestion and unit pictures equal byte for byte to the committed ones.
+`make release-ihp` and `make release-asap7` then ended in SIGNOFF PASS in
+release runs (`signoff run --release`, which allows nothing open):
+`landfall_ihp` with 30 checks passed and `landfall_asap7` with 29, each
+with the record check (every main figure within 2% of `runs/signoff.csv`)
+and the rebuilt check (the committed views equal a fresh build).
 
-### Release 1.0
+### Targets
 
-Release 1.0 handed both layouts to chip integration with their views. Both
-levels ended in SIGNOFF PASS in a release run (`signoff run --release`, which
-allows nothing open): `landfall_ihp` on IHP run 6 and `landfall_asap7` on
-ASAP7 run 3, at commit `8bf4ff9`, with `signoff/pending` empty. The record
-check found every main figure within 2% of `runs/signoff.csv`, and the
-rebuilt check found the committed views equal to a fresh build. The views
-and how to use them are in `doc/integration.rst`.
-
-Every figure below is from the release 1.0 runs at commit `8bf4ff9`
-(`runs/release_1_0.rst`): sign-off's release run of each level, the
-project's own checks on the same final layouts (`make release`), or the
-bench inside sign-off.
+Every figure below is from those release runs of IHP run 9 and ASAP7
+run 5, or from the project's own checks in the same `make release-KIT`
+run (`runs/release_1_2.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, IHP | 180 MHz, setup at slow, hold at fast | setup +0.064 ns, hold +0.032 ns | IHP release sign-off |
-| Core clock, ASAP7 | 1.125 GHz | setup +45.7 ps at SS, hold +4.1 ps at FF | ASAP7 release sign-off |
-| Shift mode | 25 MHz (IHP), 100 MHz (ASAP7), hold at both corners | met at every corner on both kits | release sign-off, both kits |
-| Port budgets | ADC in 40%, stream out 40%, AGC out 55%, register port 50% | in the SDC, counted from the mean clock arrival; sign-off's sdc and constrained checks pass | release sign-off, both kits |
-| Port skew | 300 ps (IHP), 5% of the period (ASAP7) of the mean | IHP 0.143 ns (slow); ASAP7 19.5 ps (SS) | release sign-off, both kits |
-| Throughput | one ADC sample per 8 cycles, one output sample per 32 | 8 and 32 cycles | bench in the release sign-off |
-| Hit to commit pins | at most 4 cycles | 2 cycles (RTL assertion) | bench in the release sign-off |
-| Outline | at most 1,990,000 um2 (IHP), 15,250 um2 (ASAP7) | 1,984,983 um2; 15,211 um2 | release sign-off, goals |
-| Utilization and outline | 58% on 1.6:1, long side south | IHP 57.7%, 1.586:1; ASAP7 57.2%, 1.583:1 | `checks/floorplan.py --final`, release run |
-| Signal layers | IHP Metal1 to Metal5; ASAP7 M1 to M7 | routing checks pass | release sign-off, both kits |
-| SLVT share, ASAP7 | at most 32% | 13.5% | `checks/slvt.py`, release run |
-| Static IR drop | 2% per rail | IHP 0.36% (VDD) and 0.34% (VSS); ASAP7 1.11% (VDD, 7.8 mV) and 1.00% (VSS) | release sign-off, feed points at both ends of each top strap |
-| Idle power | at most 15% of full load | IHP 10.5% (2.551 of 24.3 mW); ASAP7 10.7% (0.749 of 6.998 mW) | `checks/power.py`, release run, extracted parasitics, typical corner |
-| One listener | at most 60% of full load | IHP 54.9% (13.34 mW); ASAP7 52.4% (3.668 mW) | `checks/power.py`, release run |
-| Full-load power | measured at the typical corner | IHP 24.3 mW; ASAP7 6.998 mW | `checks/power.py`, release run |
-| Flops behind clock gates | at least 92% | 99.2% on both kits | `checks/gating.py`, release run |
-| Operand isolation | every multiplier and tree | 11 of 11 checks pass on both kits | `checks/gating.py`, release run |
-| Scan | 8 chains balanced to one flop | 1,240 to 1,241 flops; all 8 chains shift intact on both final netlists | `checks/floorplan.py --final`, `checks/scan_shift.py`, release run |
-| Cells | about 29,000 (IHP), 46,000 (ASAP7) | 47,847 and 46,380 logic cells | release sign-off, size |
-| DRC and LVS | IHP clean, no waiver; ASAP7 no class beyond a stock block's | IHP: 0 markers in the KLayout deck's 590 main rules, LVS clean. ASAP7: DRC passes (17,454 markers in 15 rules that stock blocks break too, on 36 of 160 windows); its LVS check passes, though the kit has no LVS deck, so the GDS metal is traced to the cell pins and no device is extracted | release sign-off, both kits |
-| Coverage | 90% of lines and branches | 99.6% of lines, 97.9% of branches on both levels | release sign-off |
-| Mutants | 85% caught, 70% in control logic | IHP 28 of 30 and 19 of 20; ASAP7 27 of 30 and 19 of 20 | release sign-off |
-| Hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC per mode | all written; `checks/views.py` passes on both kits, and the committed views equal a fresh build | `make views`, release sign-off |
+| Core clock, IHP | 180 MHz, setup at slow, hold at fast | setup +0.040 ns, hold +0.086 ns | IHP release run |
+| Core clock, ASAP7 | 1.125 GHz | setup +79.6 ps at SS, hold +5.1 ps at FF | ASAP7 release run |
+| Shift mode | 25 MHz (IHP), 100 MHz (ASAP7), hold at both corners | met at every corner on both kits | release runs |
+| Port budgets | ADC in 40%, stream out 40%, AGC out 55%, register port 50% | in the SDC, counted from the mean clock arrival; sign-off's sdc and constrained checks pass | release runs |
+| Port skew | 300 ps (IHP), 5% of the period (ASAP7) of the mean | IHP 0.152 ns (slow); ASAP7 32.8 ps (SS) | release runs |
+| Throughput | one ADC sample per 8 cycles, one output sample per 32 | 8 and 32 cycles | bench in the release runs |
+| Hit to commit pins | at most 4 cycles | 2 cycles (RTL assertion) | bench in the release runs |
+| Outline | at most 1,990,000 um2 (IHP), 15,250 um2 (ASAP7) | 1,979,882 um2; 15,153 um2 | release runs, goals |
+| Utilization and outline | 58% on 1.6:1, long side south | IHP 58.9%, 1.592:1; ASAP7 57.7%, 1.586:1 | `checks/floorplan.py --final` |
+| Signal layers | IHP Metal1 to Metal5; ASAP7 M1 to M7 | routing checks pass | release runs |
+| SLVT share, ASAP7 | at most 32% | 12.9% | `checks/slvt.py` |
+| Static IR drop | 2% per rail | IHP 0.329% (VDD) and 0.325% (VSS); ASAP7 1.06% (VDD, 7.44 mV) and 1.03% (VSS) | release runs, feed points at both ends of each top strap |
+| Idle power | at most 15% of full load | IHP 10.5% (2.568 of 24.36 mW); ASAP7 10.9% (0.762 of 6.994 mW) | `checks/power.py`, extracted parasitics, typical corner |
+| One listener | at most 60% of full load | IHP 55.2% (13.44 mW); ASAP7 52.2% (3.654 mW) | `checks/power.py` |
+| Full-load power | measured at the typical corner | IHP 24.36 mW; ASAP7 6.994 mW | `checks/power.py` |
+| Flops behind clock gates | at least 92% | 99.2% on both kits | `checks/gating.py` |
+| Operand isolation | every multiplier and tree | 11 of 11 checks pass on both kits | `checks/gating.py` |
+| Scan | 8 chains balanced to one flop | 1,244 to 1,245 flops; all 8 chains shift intact on both final netlists | `checks/floorplan.py --final`, `checks/scan_shift.py` |
+| Cells | about 29,000 (IHP), 46,000 (ASAP7) | 47,923 and 46,646 logic cells | release runs, size |
+| DRC and LVS | IHP clean, no waiver; ASAP7 no class beyond a stock block's | IHP: 0 markers in the KLayout deck's 590 main rules, LVS clean. ASAP7: DRC passes (17,432 markers in 15 rules that stock blocks break too, on 36 of 160 windows); its LVS check passes, though the kit has no LVS deck, so the GDS metal is traced to the cell pins and no device is extracted | release runs |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.0% of branches on both levels | release runs |
+| Mutants | 85% caught, 70% in control logic | 29 of 30 and 19 of 20 on both kits | release runs |
+| Hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC per mode | all written; `checks/views.py` passes on both kits, and the committed views equal a fresh build | `make views`, release runs |
 
-The release run leaves out IHP's extra DRC rules, as sign-off does for a
-release of over 10,000 cells; the sign-off of IHP run 6 ran them with 0
-markers. Neither kit's density was checked.
+The release runs leave out IHP's extra DRC rules, as sign-off does for a
+release of over 10,000 cells; the whole sign-off run of IHP run 9 ran them
+with 0 markers. Neither kit's density was checked.
 
 The cell estimate for IHP was not met: the kit has no full-adder cell and
 synthesis maps for speed, so the same RTL takes 1.6 times the estimate on
@@ -92,11 +89,12 @@ IHP, whatever the history depth (`runs/history_depth.rst`).
 The block is one flat level on each kit, so there is no timing across a
 hierarchy of partitions to check: sign-off times the whole netlist.
 
-The runs behind these layouts are in `runs/final_clock.rst` (IHP runs 5
-and 6, ASAP7 runs 2 and 3) and the release run in `runs/release_1_0.rst`,
-with the run table in `runs/README.rst`. `runs/signoff.csv` holds the
-recorded figures of both levels, against which the release run was
-compared.
+### Release 1.0
+
+Release 1.0 handed IHP run 6 and ASAP7 run 3 to chip integration with
+their views, and both levels ended in SIGNOFF PASS in release runs at
+commit `8bf4ff9`. Its figures are in `runs/release_1_0.rst` and its runs
+in `runs/final_clock.rst`; the run table is `runs/README.rst`.
 
 ## Releases
 
@@ -141,8 +139,7 @@ IHP ECO layout had missed setup by 1.107 ns, since its copied cones sat
 next to their registers and hung long branches on weak gates of the base.
 The stage now places IHP's new cells in groups at the median of their
 outside pins and buffers every new load over 150 um from its driver. The
-views of both ECO levels are in `views/ihp-eco1` and `views/asap7-eco1`,
-and the table of targets above is release 1.0's.
+views of both ECO levels are in `views/ihp-eco1` and `views/asap7-eco1`.
 
 Release 1.2 no longer needs the release 1.1 ECO: `eco/release_1_1.patch` is
 part of `rtl/` and `tb/`, and the levels `landfall_ihp_eco1` and
@@ -171,18 +168,19 @@ layouts are built at `8bf4ff9`.
 `signoff/pending` is empty. These stay open in release 1.2:
 
 - The IHP layout of release 1.2 is IHP run 9, signed off after IHP run 8 missed hold; its hold margin in the flow is 0.15 ns, where earlier runs used 0.08 ns.
-- The release 1.2 bench with mutants leaves survivors 2 and 92 on IHP
-  (bench run with mutants and coverage on the mended RTL) and 2, 31 and 92
-  on ASAP7 (its sign-off). Survivor 2 (`restart_settle[0]` stuck at 0 in
-  the arbiter) and survivor 92 (`held_age_valid` reset to 1) change no
-  output, since no hit can arrive in the one cycle where the flag alone
-  decides and the held-hit flag masks the other. Survivor 31 forces bit 0
-  of a frame limit that is always even. These were judged by reading the
-  RTL and by simulation with an added probe in earlier releases, not by a
-  proof, and were not judged again on the release 1.2 RTL.
-- ASAP7 hold is met by +5.1 ps at FF, after hold repair at the clock tree
-  inserted about 7,500 buffers (the repair's own count printed 8) and 72
-  more at global route, most of them on scan hops.
+- The release runs leave mutant survivors 2 and 92 on both kits; the
+  ASAP7 release run proved its survivor 31 of the `--record` run (bit 0 of
+  a frame limit that is always even) equivalent. Survivor 92
+  (`held_age_valid` set during reset) changes no output, since the
+  held-hit flag, reset with it, masks it until the first cycle after
+  reset clears it; this was judged by reading the release 1.2 RTL.
+  Survivor 2 (`restart_settle[0]` stuck at 0 in the arbiter) was judged
+  to change no output by reading the RTL and by a simulation with an
+  added probe in earlier releases, not by a proof, and was not judged
+  again on the release 1.2 RTL.
+- ASAP7 hold is met by +5.1 ps at FF, after hold repair inserted 7,459
+  buffers after the clock tree and 72 at global route, most of them on
+  scan hops.
 - ASAP7 run 5's slew at FF was 0.1 ps over the 320 ps limit on two loads of
   one 124-pin net. The flow's final stage now swaps such a driver to the
   next faster threshold (`flow/scripts/slew_eco.tcl`), which changed one
@@ -200,8 +198,10 @@ layouts are built at `8bf4ff9`.
   internal wires into the buffers' load. The views check allows 5% of the
   period, and the integration notes ask the chip for a hold margin on the
   outputs.
-- The bench's 12 runs took 41 s (IHP) and 51 s (ASAP7) on a loaded
-  machine, against the command's guide of 40 s.
+- The bench's 12 runs took 41 s in the IHP release run and 43 s (IHP)
+  and 47 s (ASAP7) in CI, each on a machine shared with other runs,
+  against the command's guide of 40 s. The ASAP7 release run gave no
+  such note.
 - The ECO stage of release 1.1 and its records (`runs/eco_1_1.rst`) stay
   as they were; it runs at `c5fcec3` and not on the release 1.2 RTL.
 
