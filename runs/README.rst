@@ -416,6 +416,20 @@ figure does not exist at that stage.
      - .
      - 0 judged, SIGNOFF PASS
      - 8,384 um2, 57.7%
+   * - IHP run 9 rebuilt on a new machine, release run
+     - +0.040 ns
+     - 0
+     - +0.086 ns
+     - .
+     - 0 markers (main rules), SIGNOFF PASS
+     - identical layout, 58.9%
+   * - ASAP7 run 5 rebuilt on a new machine, release run
+     - +79.6 ps
+     - 0
+     - +5.1 ps (FF)
+     - .
+     - 0 judged, SIGNOFF PASS
+     - identical layout, 57.7%
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.
