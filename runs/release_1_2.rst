@@ -330,7 +330,9 @@ Size row that the release 1.2 outline no longer has, so the check was given
 the unchanged notes and passed them. The self-test now raises the height of
 the first Size row by 1 um, whatever it reads, and fails if it finds no row.
 ``.ci/run`` then passed on a clean clone of ``26aea3e`` with an empty
-``HOME`` in 35 minutes, beside both layout runs.
+``HOME`` in 35 minutes, beside both layout runs, and on a clean clone of
+``9a440b2``, after the documents above, in 31 minutes with the machine to
+itself. The commit that adds this sentence changes only this record.
 
 Not checked
 -----------
