@@ -76,7 +76,7 @@
       "+test=registers",
       "+test=resets +case=replay_ble",
       "+test=frames +case=frame_writes,stream_writes",
-      "+test=replay +case=replay_twice,replay_twice_early,replay_late,replay_skip,replay_offset",
+      "+test=replay +case=replay_twice,replay_twice_early,replay_late,replay_skip,replay_offset,replay_relock",
       "+test=frames +case=stream_commit,frame_ends"
     ]
   },

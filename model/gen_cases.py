@@ -70,6 +70,14 @@ ZB_PREAMBLE_SAMPLES = 8 * 256
 OFFSET_SCENES = [(-2, 5), (3, 3)]
 OFFSET_SCENE_SAMPLES = 4400
 
+# An 802.15.4 lock that runs out of boundaries in a preamble of 24 symbols, and a BLE hit this many samples before
+# the boundary that drops it. The 802.15.4 branch stops 7 samples after the hit and, once the BLE check has failed,
+# reads on from there one sample every 8 cycles, so the boundary and the samples after it come while it catches up.
+RELOCK_PREAMBLE_SYMBOLS = 24
+RELOCK_THRESHOLD = 600
+RELOCK_LAG = 31
+RELOCK_SAMPLES = 11200
+
 # amplitude, carrier offset, threshold above the peak
 BLE_EDGE_FRAMES = [
     (12, -60e3, 0), (16, 40e3, 0), (20, 0.0, 1), (25, -20e3, 0), (35, 80e3, 0),
@@ -618,6 +626,34 @@ def replay_offset():
     raise AssertionError(f"BLE hits {ble_hits} for 802.15.4 hits {zigbee_hits}")
 
 
+def replay_relock():
+    """An 802.15.4 lock that runs out of boundaries while its branch catches up after a failed BLE check. The
+    preamble goes on, so the samples after the dropping boundary start the accumulators again, the first of them
+    while the line still rotates for the boundary. The next lock comes on that sample's phase one symbol later,
+    and the SFD follows. A lock threshold of 600 brings the first lock early in the preamble."""
+    extra = [(reg.ZB_LOCK, RELOCK_THRESHOLD)]
+    symbols = frames.zb_symbols(zb_payload(5, 90), preamble_symbols=RELOCK_PREAMBLE_SYMBOLS)
+
+    # the boundary that drops the lock, from the 802.15.4 frame alone
+    alone = Builder(RELOCK_SAMPLES, 150, setup(extra=extra))
+    alone.zigbee(400, b"", symbols=symbols)
+    result = Listener().run(*alone.case())
+    drop = next(event[4] for event in result.events if event[1] == ZIGBEE and event[2] == "drop")
+
+    # a BLE frame of a rejected type that hits RELOCK_LAG samples before it
+    ble_start = 4 * (drop - RELOCK_LAG) - 656
+    for _ in range(6):
+        builder = Builder(RELOCK_SAMPLES, 150, setup(extra=extra))
+        builder.zigbee(400, b"", symbols=symbols)
+        builder.ble(ble_start, pdu_type=7, payload=ble_payload(6, 91))
+        result = Listener().run(*builder.case())
+        error = drop - RELOCK_LAG - hit_samples(result, BLE)[0]
+        if error == 0:
+            return builder.case()
+        ble_start += 4 * error
+    raise AssertionError(f"BLE hit {hit_samples(result, BLE)}, wanted {drop - RELOCK_LAG}")
+
+
 def frame_ends():
     """A BLE frame of 2 bytes and an 802.15.4 frame of 2 bytes that pass their checks. The converter stops right
     after the sample that completes each frame's last decimated sample, and restarts after a gap."""
@@ -813,6 +849,7 @@ CASE_BUILDERS = {
     "disable_catch_up": disable_catch_up,
     "replay_offset": replay_offset,
     "frame_ends": frame_ends,
+    "replay_relock": replay_relock,
 }
 
 EXPECTED_COMMITS = {
@@ -846,6 +883,7 @@ EXPECTED_COMMITS = {
     "disable_catch_up": [2],
     "replay_offset": [2, 1, 2, 1],
     "frame_ends": [1, 2],
+    "replay_relock": [1, 2],
 }
 
 # model notes that a case means to raise

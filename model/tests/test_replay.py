@@ -171,3 +171,22 @@ def test_held_hits_off_the_decimation_grid():
             assert (words[first + k] >> 12) & 0xFFF == int(ble.epoch.yq[s]) & 0xFFF
             assert words[first + k] >> 26 == (skip + k) % 64
     assert dict(result.final)[registers.FRAME_SKIP] == 64
+
+
+def test_lock_dropped_while_catching_up():
+    """The 802.15.4 lock runs out of boundaries on a sample that the branch reads behind the writer, after the
+    failed BLE check, and the next lock comes on the phase of the sample after that boundary."""
+    _, _, result = gen_cases.build("replay_relock")
+    assert result.commits == [1, 2] and not result.notes
+    ble, zigbee = result.frames
+    assert ble.passed is False and zigbee.passed
+    drops = [(event[0], event[4]) for event in result.events if event[1] == 1 and event[2] == "drop"]
+    locks = [event[4] for event in result.events if event[1] == 1 and event[2] == "lock"]
+    slot, drop = drops[0]
+    assert ble.hit < drop < ble.check
+
+    # the boundary and the two samples after it were all written before the branch read the boundary, so the
+    # branch reads them in three slots in a row
+    assert int(zigbee.epoch.write_slot[drop]) < int(zigbee.epoch.write_slot[drop + 2]) < slot
+    relock = next(s for s in locks if s > drop)
+    assert relock % 64 == (drop + 1) % 64 and relock < zigbee.hit
