@@ -148,6 +148,13 @@ part of `rtl/` and `tb/`, and the levels `landfall_ihp_eco1` and
 levels' configurations and their views stay in the tree and run at commit
 `c5fcec3`.
 
+After release 1.2 the bench gained the case `replay_relock` in the second
+`replay` run of both levels, with no change to the RTL or the layouts: an
+802.15.4 lock runs out of boundaries while its branch catches up on its
+history after a failed BLE check, and the next lock must come on the phase
+of the sample after that boundary. It catches the branch's `SETTLE` set
+to 3, which every earlier run passed.
+
 ## RTL changes
 
 The RTL was frozen at commit `d602010`, after the second review's cases
@@ -159,9 +166,10 @@ and its failing test in the commit message. Coverage is part of CI through
 ## Build commits
 
 Both release 1.2 layouts are built by the flow of this commit, ASAP7 run 5
-on 9 threads and IHP run 9 on 8. IHP run 8 was built with the flow's hold
-margin at 0.08 ns and on 5 threads, otherwise as IHP run 9. Release 1.0's
-layouts are built at `8bf4ff9`.
+on 9 threads and IHP run 9 on 8. Side by side on one machine, IHP took 55
+minutes from synthesis to GDS and ASAP7 105 (`runs/release_1_2.rst`). IHP
+run 8 was built with the flow's hold margin at 0.08 ns and on 5 threads,
+otherwise as IHP run 9. Release 1.0's layouts are built at `8bf4ff9`.
 
 ## Open items
 
@@ -198,10 +206,23 @@ layouts are built at `8bf4ff9`.
   internal wires into the buffers' load. The views check allows 5% of the
   period, and the integration notes ask the chip for a hold margin on the
   outputs.
-- The bench's 12 runs took 41 s in the IHP release run and 43 s (IHP)
-  and 47 s (ASAP7) in CI, each on a machine shared with other runs,
-  against the command's guide of 40 s. The ASAP7 release run gave no
-  such note.
+- The bench's 12 runs took 62 s (IHP) and 60 s (ASAP7) in `make
+  bench-ihp` and `make bench-asap7` of the commit that added the case
+  `replay_relock`, the two levels side by side on one machine, against
+  the command's guide of 40 s.
+- IHP's clock tree spreads the register arrivals over 0.887 ns (IHP run
+  9). Port skew (0.152 ns) is met by moving the port registers' gates, not
+  by a better balanced tree.
+- The flow's own final report extracts the layout once, with the kit's one
+  rule file, and reads that SPEF at both of IHP's corners, so its
+  fast-corner hold is optimistic. Sign-off extracts and times each corner
+  itself.
+- The frozen RTL repeats code: `duplicates` on `rtl/` lists 101 pairs of
+  places (96 alike by shape alone, 86 of those marked boilerplate), among
+  them the carry-save compressor of the downconverter and the channel
+  filter, and the radix-4 Booth digit coding is written out in each of
+  the downconverter, the channel filter and the BLE discriminator. They
+  stay while the RTL is frozen.
 - The ECO stage of release 1.1 and its records (`runs/eco_1_1.rst`) stay
   as they were; it runs at `c5fcec3` and not on the release 1.2 RTL.
 
