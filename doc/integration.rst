@@ -712,7 +712,9 @@ fixed.
        hold, but it enables BLE again.
    * - Mutant survivors
      - Two mutants survive the bench on both kits (survivors 2 and 92 of
-       the release runs). Survivor 92 sets the arbiter's
+       the release runs; the ASAP7 release run at ``12463ea`` also left
+       survivor 31, bit 0 of a frame limit that is always even, undecided,
+       which the release run at ``26aea3e`` had proved equivalent). Survivor 92 sets the arbiter's
        ``held_age_valid`` during reset. The held-hit flag, reset with it,
        masks it, and the first cycle after reset clears it, so it changes
        no output; this was judged by reading the RTL. Survivor 2 lets a BLE hit count in the

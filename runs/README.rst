@@ -430,6 +430,22 @@ figure does not exist at that stage.
      - .
      - 0 judged, SIGNOFF PASS
      - identical layout, 57.7%
+   * - IHP run 9 rebuilt at ``12463ea``, release run with the case
+       ``replay_relock``
+     - +0.040 ns
+     - 0
+     - +0.086 ns
+     - .
+     - 0 markers (main rules), SIGNOFF PASS
+     - identical layout, 58.9%
+   * - ASAP7 run 5 rebuilt at ``12463ea``, release run with the case
+       ``replay_relock``
+     - +79.6 ps
+     - 0
+     - +5.1 ps (FF)
+     - .
+     - 0 judged, SIGNOFF PASS
+     - identical layout, 57.7%
 
 The history depth was set by a trial synthesis at three depths
 (``history_depth``). The records say what each run changed and why.
@@ -443,7 +459,9 @@ the share of routing tracks that global route used in each tile of the same
 runs. ``ihp/setup_worst.txt``, ``ihp/hold_worst.txt`` and the ASAP7 pair
 are the worst paths of the release 1.2 release runs of IHP run 9 and ASAP7
 run 5, and ``*/release_1_2.txt`` their check lines, taken from sign-off's
-``report.json``. ``*/signoff_1_2.txt`` are the check lines of the whole
+``report.json``. ``*/release_relock.txt`` are the check lines of the
+release runs of the same layouts rebuilt at ``12463ea``, with the bench
+case ``replay_relock``. ``*/signoff_1_2.txt`` are the check lines of the whole
 release 1.2 sign-off runs with ``--record``. ``*/signoff_summary.txt`` are
 the check lines of the sign-off runs of IHP run 6 and ASAP7 run 3, and
 ``*/release_summary.txt`` those of the release 1.0 runs.

@@ -334,6 +334,44 @@ the first Size row by 1 um, whatever it reads, and fails if it finds no row.
 ``9a440b2``, after the documents above, in 31 minutes with the machine to
 itself. The commit that adds this sentence changes only this record.
 
+Bench case ``replay_relock``
+----------------------------
+
+Commit ``70f5ef3`` adds the bench case ``replay_relock`` to the second
+``replay`` run of both levels and changes no RTL, constraint or flow file.
+``signoff run --only design,bench`` on a copy with ``SETTLE`` set to 3 in
+``rtl/lf_zigbee_branch.sv`` failed that run on both kits (``case
+replay_relock: output word 64: expected 02200fee, seen 02156e9f``), and
+passed every other run. ``make bench-ihp`` and ``make bench-asap7`` of the
+same commit passed, with coverage at 99.6% of lines and 98.0% of branches
+as before.
+
+Both layouts were built again from commit ``12463ea`` (``make
+flow-ihp-final`` on 8 threads and ``make flow-asap7-final`` on 9, side by
+side, beside a CI run) and came out identical to IHP run 9 and ASAP7 run
+5: the same hold buffers at every stage (1,258 and 149; 7,459 and 72) and
+layout and congestion pictures equal byte for byte to the committed ones.
+``make release-ihp`` and ``make release-asap7`` then ended in SIGNOFF PASS,
+one after the other: ``landfall_ihp`` with 30 checks passed and
+``landfall_asap7`` with 29, each with the record check (19 of 19 figures)
+and the rebuilt check (6 of 6 views). Setup, hold, port skew, register
+arrival spread, IR drop, power, cells, coverage and DRC are as in the table
+above, and gatesim ran the new case on the synthesized and final netlists.
+The project's checks in the same runs passed with the same figures. What
+differs:
+
+- The bench runs took 50 s (IHP) and 54 s (ASAP7) in all, against the
+  command's guide of 40 s.
+- ASAP7's mutants: 28 of 30 caught and 19 of 20 in control logic, with
+  survivors 2, 31 and 92. The release run at ``26aea3e`` proved survivor
+  31 equivalent; this one left it undecided. IHP's are as before: 29 of 30
+  and 19 of 20, survivors 2 and 92.
+
+The check lines are in ``runs/ihp/release_relock.txt`` and
+``runs/asap7/release_relock.txt``. ``.ci/run`` passed on a clean clone of
+``12463ea`` with an empty ``HOME`` in 68 minutes, at nice 19 beside both
+layout runs; its bench runs took 45 s (IHP) and 42 s (ASAP7).
+
 Not checked
 -----------
 

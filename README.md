@@ -78,6 +78,12 @@ run (`runs/release_1_2.rst`).
 | Mutants | 85% caught, 70% in control logic | 29 of 30 and 19 of 20 on both kits | release runs |
 | Hand-off views | LEF, Liberty at three corners, netlists, SPEF, SDC per mode | all written; `checks/views.py` passes on both kits, and the committed views equal a fresh build | `make views`, release runs |
 
+The release runs were repeated at `12463ea`, which adds the bench case
+`replay_relock`, on both layouts built again and identical: both ended in
+SIGNOFF PASS with every figure above unchanged, but ASAP7's mutants, 28 of
+30 and 19 of 20, since survivor 31 was left undecided
+(`runs/release_1_2.rst`, Bench case `replay_relock`).
+
 The release runs leave out IHP's extra DRC rules, as sign-off does for a
 release of over 10,000 cells; the whole sign-off run of IHP run 9 ran them
 with 0 markers. Neither kit's density was checked.
@@ -185,7 +191,8 @@ otherwise as IHP run 9. Release 1.0's layouts are built at `8bf4ff9`.
   Survivor 2 (`restart_settle[0]` stuck at 0 in the arbiter) was judged
   to change no output by reading the RTL and by a simulation with an
   added probe in earlier releases, not by a proof, and was not judged
-  again on the release 1.2 RTL.
+  again on the release 1.2 RTL. The ASAP7 release run at `12463ea` left
+  survivor 31 undecided, so ASAP7 caught 28 of 30 there.
 - ASAP7 hold is met by +5.1 ps at FF, after hold repair inserted 7,459
   buffers after the clock tree and 72 at global route, most of them on
   scan hops.
@@ -206,10 +213,9 @@ otherwise as IHP run 9. Release 1.0's layouts are built at `8bf4ff9`.
   internal wires into the buffers' load. The views check allows 5% of the
   period, and the integration notes ask the chip for a hold margin on the
   outputs.
-- The bench's 12 runs took 62 s (IHP) and 60 s (ASAP7) in `make
-  bench-ihp` and `make bench-asap7` of the commit that added the case
-  `replay_relock`, the two levels side by side on one machine, against
-  the command's guide of 40 s.
+- The bench's 12 runs took 50 s (IHP) and 54 s (ASAP7) in the release
+  runs at `12463ea`, and 45 s and 42 s in CI on a clean clone of it,
+  against the command's guide of 40 s.
 - IHP's clock tree spreads the register arrivals over 0.887 ns (IHP run
   9). Port skew (0.152 ns) is met by moving the port registers' gates, not
   by a better balanced tree.
