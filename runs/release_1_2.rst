@@ -370,7 +370,11 @@ differs:
 The check lines are in ``runs/ihp/release_relock.txt`` and
 ``runs/asap7/release_relock.txt``. ``.ci/run`` passed on a clean clone of
 ``12463ea`` with an empty ``HOME`` in 68 minutes, at nice 19 beside both
-layout runs; its bench runs took 45 s (IHP) and 42 s (ASAP7).
+layout runs; its bench runs took 45 s (IHP) and 42 s (ASAP7). It passed
+again on a clean clone of ``b6aca3a``, after the documents above, in 48
+minutes with the machine to itself; its bench runs took 70 s on both
+levels. The commit that adds these sentences changes only them and the
+README's figure.
 
 Not checked
 -----------

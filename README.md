@@ -214,8 +214,9 @@ otherwise as IHP run 9. Release 1.0's layouts are built at `8bf4ff9`.
   period, and the integration notes ask the chip for a hold margin on the
   outputs.
 - The bench's 12 runs took 50 s (IHP) and 54 s (ASAP7) in the release
-  runs at `12463ea`, and 45 s and 42 s in CI on a clean clone of it,
-  against the command's guide of 40 s.
+  runs at `12463ea`, 45 s and 42 s in CI on a clean clone of it, and 70 s
+  on both levels in CI on a clean clone of `b6aca3a`, against the
+  command's guide of 40 s.
 - IHP's clock tree spreads the register arrivals over 0.887 ns (IHP run
   9). Port skew (0.152 ns) is met by moving the port registers' gates, not
   by a better balanced tree.
